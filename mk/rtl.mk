@@ -1,0 +1,46 @@
+# RTL FILE LIST AND LINT
+
+RTL_FILES := \
+	rtl/awg_tables_pkg.sv \
+	rtl/awg_sync.sv \
+	rtl/awg_reset_sync.sv \
+	rtl/awg_clock_gate.sv \
+	rtl/awg_clock_bypass.sv \
+	rtl/awg_core_clock_mux.sv \
+	rtl/awg_sram_256x64.sv \
+	rtl/awg_sram_256x32.sv \
+	rtl/awg_stream_rx.sv \
+	rtl/awg_fill.sv \
+	rtl/awg_playback_mem.sv \
+	rtl/awg_sequencer.sv \
+	rtl/awg_interp.sv \
+	rtl/awg_prefix_adder.sv \
+	rtl/awg_accum.sv \
+	rtl/awg_sine_lane.sv \
+	rtl/awg_equalizer.sv \
+	rtl/awg_regs.sv \
+	rtl/awg_core_cfg.sv \
+	rtl/awg_top.sv
+
+SRAM_MODELS := \
+	$(PLATFORM_DIR)/verilog/fakeram_256x64.v \
+	$(PLATFORM_DIR)/verilog/fakeram7_256x32.v
+
+LINT_DIR := $(BUILD)/top/lint
+
+.PHONY: rtl-files lint
+rtl-files: ## print the ordered RTL file list
+	@for file in $(RTL_FILES); do echo $$file; done
+
+# The kit and SRAM models are waived as a whole, so only the project's own files are judged.
+lint: $(KIT_MODELS) ## Verilator lint of the whole design with the kit and SRAM models
+	@for file in $(RTL_FILES) $(SRAM_MODELS); do \
+	    test -f $$file || { echo "lint: missing $$file"; exit 1; }; \
+	done
+	mkdir -p $(LINT_DIR)
+	{ echo '`verilator_config'; \
+	  echo 'lint_off -file "$(abspath $(KIT_MODELS))"'; \
+	  echo 'lint_off -file "$(PLATFORM_DIR)/verilog/*"'; \
+	} > $(LINT_DIR)/models.vlt
+	verilator --lint-only -Wall --top-module awg_top $(LINT_DIR)/models.vlt \
+	    $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES)
