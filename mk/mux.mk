@@ -34,3 +34,22 @@ $(KIT_MODELS): $(KIT_VERILOG) mk/mux.mk
 	} > $@.tmp
 	rm $(KITSIM_DIR)/asap7_cells_r.v
 	mv $@.tmp $@
+
+MUX_BENCH_DIR := $(BUILD)/mux
+MUX_RTL := rtl/awg_core_clock_mux.sv rtl/awg_sync.sv
+MUX_SEED ?= 1
+
+.PHONY: mux-bench mux-lint
+mux-bench: $(KIT_MODELS) ## clock mux bench: random switching, resets, stopped clocks, test mode
+	mkdir -p $(MUX_BENCH_DIR)
+	iverilog -g2012 -o $(MUX_BENCH_DIR)/awg_clock_mux_tb.vvp -s awg_clock_mux_tb \
+	  tb/awg_clock_mux_tb.sv $(MUX_RTL) $(KIT_MODELS)
+	set -o pipefail; vvp -n $(MUX_BENCH_DIR)/awg_clock_mux_tb.vvp +seed=$(MUX_SEED) | tee $(MUX_BENCH_DIR)/bench.log
+	! grep -q 'BENCH FAIL' $(MUX_BENCH_DIR)/bench.log
+	tail -n 1 $(MUX_BENCH_DIR)/bench.log | grep -qx 'BENCH PASS'
+
+mux-lint: $(KIT_MODELS) ## Verilator lint of the mux and the wrappers
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module awg_core_clock_mux $(MUX_RTL) $(KIT_MODELS)
+	for top in awg_reset_sync awg_clock_gate awg_clock_bypass; do \
+	  verilator --lint-only -Wall --timescale 1ns/1ps --top-module $$top rtl/$$top.sv $(KIT_MODELS) || exit 1; \
+	done
