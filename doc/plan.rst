@@ -549,7 +549,8 @@ and four output samples leave the port in every cycle.
 At the end of a pass of the half (the wrap after an entry with last set), the sequencer swaps to
 the other half if it is ready. The old half is then released (not ready, free to fill), and entry
 0 of the new half plays. The sequencer reads only a half that is marked ready and owns it until
-it swaps away.
+it swaps away. A stop keeps the half that was playing, and the next start plays it again from
+entry 0.
 
 Underflow
 =========
@@ -557,9 +558,9 @@ Underflow
 An underflow is counted when playback has no ready half to move to. The output never stops.
 
 * At a start with no half ready, zero samples are fed at the normal timing. ``dac_valid`` still
-  rises at S + 20 and the port carries the carrier alone. Once a half is marked ready the
-  sequencer starts entry 0 of it, at a fixed number of cycles after the ready flag rises and
-  with no gap in the output. The RTL fixes that number and the testbench aligns to it.
+  rises at S + 20 and the port carries the carrier alone. The sequencer waits for the half it
+  expects next (half 0 after a core reset). It loads entry 0 of that half at the edge after the
+  half is marked ready, and zero samples fill every cycle before, so the output has no gap.
 * At the wrap after a last entry with the other half not ready, the sequencer plays its own half
   again from entry 0.
 

@@ -1,0 +1,583 @@
+=====================================
+Ratnapura-AWG interface specification
+=====================================
+
+Ports
+=====
+
+The block has a converter port on the east edge, the stream port on the west edge, AHB-Lite and
+the clocks on the north edge and the test port on the south edge. The arithmetic, pipeline
+timing, run control and applies behind them are defined in the Ratnapura-AWG specification, and
+this note refers to its sections by title.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 12 57
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk_a
+     - in
+     - 1
+     -
+     - PLL A, 1.125 GHz, core clock in F1
+   * - clk_b
+     - in
+     - 1
+     -
+     - PLL B, 983.04 MHz, core clock in F2
+   * - scan_clk
+     - in
+     - 1
+     -
+     - test clock, 200 MHz, used only in S
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB clock, 250 MHz
+   * - hresetn
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - hsel
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - haddr
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - htrans
+     - in
+     - 2
+     - hclk
+     - NONSEQ and SEQ are transfers, IDLE and BUSY are not
+   * - hwrite
+     - in
+     - 1
+     - hclk
+     - 1 for a write
+   * - hsize
+     - in
+     - 3
+     - hclk
+     - only 3'b010 (word) is legal
+   * - hwdata
+     - in
+     - 32
+     - hclk
+     - write data
+   * - hready
+     - in
+     - 1
+     - hclk
+     - previous transfer done, from the interconnect
+   * - hreadyout
+     - out
+     - 1
+     - hclk
+     - 0 inserts a wait state
+   * - hrdata
+     - out
+     - 32
+     - hclk
+     - read data
+   * - hresp
+     - out
+     - 1
+     - hclk
+     - 0 OKAY, 1 ERROR
+   * - s_clk
+     - in
+     - 1
+     -
+     - stream clock, 500 MHz
+   * - s_aresetn
+     - in
+     - 1
+     - async
+     - stream reset, active low
+   * - s_axis_tdata
+     - in
+     - 64
+     - s_clk
+     - four 16-bit samples, sample 0 in [15:0]
+   * - s_axis_tvalid
+     - in
+     - 1
+     - s_clk
+     - word offered
+   * - s_axis_tready
+     - out
+     - 1
+     - s_clk
+     - word accepted when high with tvalid
+   * - s_axis_tlast
+     - in
+     - 1
+     - s_clk
+     - last word of a 1,024-word block
+   * - dac_data
+     - out
+     - 56
+     - core
+     - lane k on [14k+13:14k], two's complement, lane 0 earliest
+   * - dac_valid
+     - out
+     - 1
+     - core
+     - 1 when ``dac_data`` carries a valid group
+   * - dac_sync
+     - in
+     - 1
+     - core
+     - start and apply strobe from the converter, synchronous to the core clock
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 only in S
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable
+   * - scan_in
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - scan_clk
+     - chain outputs
+
+``dac_sync`` is timed as a synchronous port and registered at the port. It is not synchronized,
+so it must meet the port timing below.
+
+Port timing
+-----------
+
+Delays are given against the named clock. Each clock has a setup uncertainty of 3% of its period
+and a hold uncertainty of 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 20 20 18
+
+   * - Ports
+     - Reference
+     - Max input and output delay
+     - Min delay
+     - Driver, load
+   * - ``dac_*``, F1
+     - ``dac_clk``, 200 ps after the block's clock pins
+     - 65% of 0.8889 ns (578 ps)
+     - 0
+     - BUFx4, 20 fF
+   * - ``dac_*``, F2
+     - ``dac_clk``, 200 ps after the block's clock pins
+     - 65% of 1.0173 ns (661 ps)
+     - 0
+     - BUFx4, 20 fF
+   * - ``s_axis_*``
+     - s_clk
+     - 45% of 2 ns (0.9 ns)
+     - 0
+     - BUFx4, 10 fF
+   * - AHB
+     - hclk
+     - 50% of 4 ns (2 ns)
+     - 0
+     - BUFx4, 10 fF
+   * - scan and any other port
+     - its clock
+     - 50% of the period
+     - 0
+     - BUFx4, 10 fF
+
+Converter port
+==============
+
+Every core cycle carries one group: four samples on ``dac_data`` with ``dac_valid`` high while
+playing, or zero with ``dac_valid`` low otherwise. Playback starts 20 cycles after the edge that
+registers ``dac_sync``, and a sample leaves the port 18 cycles after its SRAM read, in F1 and in
+F2 (specification, Pipeline and latency, and Run control).
+
+``dac_sync`` is used in two ways. An armed engine starts at the first registered ``dac_sync``
+once any drain has ended, and a pending apply becomes active two edges after the first
+registered ``dac_sync`` that is at least two edges after its capture. Outside these two cases the
+input is ignored. It must be a single-cycle pulse. A level held high would activate each
+channel's pending apply at its own first eligible cycle, and the channels would no longer hop
+together.
+
+Stream port
+===========
+
+The port is an AXI4-Stream slave with ``tdata``, ``tvalid``, ``tready`` and ``tlast`` only. A word
+is taken at an s_clk edge with ``tvalid`` and ``tready`` both high. Words go through a 16-word
+FIFO into the fill controller (specification, Stream framing and fill).
+
+* ``s_axis_tready`` is high when the FIFO has room and neither s_aresetn nor core_rst_n holds
+  either side of the FIFO in reset.
+* ``s_axis_tready`` falls when the FIFO fills, which happens when no half is free to fill.
+* The stream is framed in blocks of 1,024 words with ``tlast`` on word 1,023. A half is marked
+  ready when word 1,023 with ``tlast`` is written.
+* After any reset that clears the fill side (core_rst_n or s_aresetn), words are discarded up to
+  and including the next word with ``tlast``. A source that starts at a block boundary sends one
+  framing word with ``tlast`` first. Its data is not used.
+* ``tlast`` on any other word, or word 1,023 without ``tlast``, is a framing error. The half is not
+  marked ready, the framing-error counter counts one, and the same half is refilled from word 0.
+  If the bad word carried ``tlast`` the next word is word 0, otherwise words up to and including
+  the next ``tlast`` are discarded first.
+
+To keep up with playback that runs straight through both halves, the source must average one
+word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in F2), which is 56% and 49% of
+the s_clk word rate.
+
+AHB-Lite port
+=============
+
+The register file is an AHB-Lite slave on hclk. A transfer is taken in its address phase when
+``hsel``, ``hready`` and ``htrans[1]`` are all high.
+
+* Only word accesses are legal (``hsize`` = 3'b010, ``haddr[1:0]`` = 0). Any other size or
+  alignment answers ERROR with no effect.
+* ERROR is the usual two-cycle response: ``hreadyout`` low with ``hresp`` high, then both high.
+* Unmapped addresses read 0 and ignore writes, with OKAY.
+* Local accesses (STATUS, MODE read, CTRL read, staging registers) complete with no wait state.
+* Core accesses (below) hold ``hreadyout`` low until the core answers.
+
+Core accesses
+-------------
+
+These accesses need the core and cross into core_clk through one request and acknowledge
+crossing whose payload is held. Only one is in flight at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Core action
+   * - CTRL write
+     - RUN and SYNC_APPLY both written in the core, every write reaches the sequencer
+   * - APPLY write
+     - staged set captured (specification, Applies)
+   * - MODE write
+     - accepted only when the core is idle (see `Mode select`_)
+   * - COUNTERS read
+     - counters read in core_clk
+   * - TABLE read or write
+     - one access to the segment table macro
+
+A core access answers OKAY when the core acknowledges. If no acknowledge has arrived within 64
+hclk cycles it answers ERROR, so a stopped core clock cannot hang the bus. The request then stays
+up until its acknowledge arrives, and meanwhile:
+
+* ``STATUS.CORE_BUSY`` is 1,
+* every core access answers ERROR after one wait state, with no effect,
+* every write to a staging register answers ERROR, with no effect, because the held payload must
+  not change,
+* every other access is served normally.
+
+When the late acknowledge arrives, ``CORE_BUSY`` clears and ``STATUS.LATE_DONE`` is set if the
+access took effect, or ``STATUS.LATE_REFUSED`` if the core refused it. A core_rst_n while the
+request is outstanding drops it on both sides and sets neither bit.
+
+Registers
+=========
+
+Offsets are byte offsets on ``haddr``. Staged registers are read back as staged, not as active.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 16 38
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW, core access on write
+     - 0 (core_rst_n)
+     - [0] RUN, [1] SYNC_APPLY
+   * - 0x004
+     - STATUS
+     - RO, bits 6 and 7 W1C
+     - see below
+     - status
+   * - 0x008
+     - MODE
+     - RW, core access on write
+     - 0 (init)
+     - [0] SELECT
+   * - 0x00C
+     - MOD
+     - RW, staged
+     - 0 (hresetn)
+     - [0] PM, [12:8] FM_SHIFT, [16] DITHER
+   * - 0x010
+     - FTW_LO
+     - RW, staged
+     - 0 (hresetn)
+     - FTW[31:0]
+   * - 0x014
+     - FTW_HI
+     - RW, staged
+     - 0 (hresetn)
+     - [15:0] FTW[47:32]
+   * - 0x018
+     - PHASE_LO
+     - RW, staged
+     - 0 (hresetn)
+     - PHASE[31:0]
+   * - 0x01C
+     - PHASE_HI
+     - RW, staged
+     - 0 (hresetn)
+     - [15:0] PHASE[47:32]
+   * - 0x020
+     - APPLY
+     - WO, core access
+     -
+     - any write applies the staged set, reads 0
+   * - 0x024
+     - COUNTERS
+     - RO, core access on read
+     - 0 (core_rst_n)
+     - [15:0] underflow count, [31:16] framing-error count
+   * - 0x100 + 4t
+     - EQ0_TAP[t]
+     - RW, staged
+     - t = 0: 16'h4000, else 0
+     - [15:0] h_t of set 0 (F1)
+   * - 0x140 + 4t
+     - EQ1_TAP[t]
+     - RW, staged
+     - t = 0: 16'h4000, else 0
+     - [15:0] h_t of set 1 (F2)
+   * - 0x400 + 4i
+     - TABLE[i]
+     - RW, core access
+     - not reset
+     - segment table entry i = 0..255
+
+Unused bits read 0 and ignore writes. The equalizer taps are decoded for t = 0..7. Taps with
+t >= ``EQ_TAPS`` read 0 and ignore writes. The TABLE entry format and the FTW, PHASE, MOD and tap
+arithmetic are in the specification (Segments, Accumulator, Sine lane, Equalizer). The SRAM
+contents are not reset, so firmware writes every entry it uses.
+
+CTRL
+----
+
+CTRL lives in the core and reads back through synchronizers, so a read just after a write may
+return the old value for a few hclk cycles. Every write carries both bits. To change
+SYNC_APPLY alone, write RUN with its current value. Run control is defined in the specification
+(Run control).
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - IDLE
+     - not armed, not playing, drained and ``dac_valid`` low
+   * - 1
+     - PLAYING
+     - reads or zero feed in progress
+   * - 2
+     - ARMED
+     - waiting for ``dac_sync``
+   * - 3
+     - APPLY_PENDING
+     - a synchronized apply waits for ``dac_sync``
+   * - 4
+     - HALF0_READY
+     - half 0 is ready or owned by the sequencer
+   * - 5
+     - HALF1_READY
+     - half 1 is ready or owned by the sequencer
+   * - 6
+     - LATE_DONE
+     - sticky, W1C: a timed-out core access later took effect
+   * - 7
+     - LATE_REFUSED
+     - sticky, W1C: a timed-out core access later completed and was refused
+   * - 8
+     - CORE_BUSY
+     - a timed-out core access is still outstanding
+   * - 9
+     - CLK_A_STOPPED
+     - clk_a is reported stopped
+   * - 10
+     - CLK_B_STOPPED
+     - clk_b is reported stopped
+   * - 11
+     - CLK_B_ACTIVE
+     - the mux drives core_clk from clk_b
+   * - 12
+     - CORE_RESET
+     - core_rst_n is asserted, as seen in hclk
+
+Bits 0 to 5 come from core_clk through synchronizers and read 0 while core_rst_n is asserted.
+Bits 9 to 11 are reset only by the init. A late completion that sets bit 6 or 7 in the same cycle
+as a W1C write to it leaves the bit set.
+
+Mode select
+-----------
+
+``MODE.SELECT`` (0 for clk_a and F1, 1 for clk_b and F2) is a register in hclk that drives the
+clock mux and picks the equalizer set. It is reset only by the init (hresetn and core_rst_n
+asserted together). A read returns the select, and ``STATUS.CLK_B_ACTIVE`` shows the branch that
+is actually on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - MODE write when
+     - Outcome
+   * - the core is idle and its clock runs
+     - core access, OKAY, the select changes when the acknowledge arrives
+   * - the core is armed, playing or draining
+     - ERROR with no change, refused in hclk or by the core
+   * - core_rst_n is asserted and the selected clock is reported stopped
+     - the select is written directly in hclk, OKAY
+   * - core_rst_n is asserted and the selected clock runs
+     - ERROR with no change
+   * - the selected clock has stopped and core_rst_n is not asserted
+     - ERROR with no change, at once if the core was last seen busy, otherwise after the time-out
+       (see `Core accesses`_)
+
+Writing the current value follows the same rules.
+
+Resets seen at the ports
+========================
+
+Each reset is asserted asynchronously and released synchronously in its own domain. The
+specification (Resets) says what each one clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Reset
+     - Converter port
+     - Stream port
+     - AHB port
+   * - core_rst_n
+     - ``dac_valid`` and ``dac_data`` are 0 from the first core edge. ``dac_sync`` is ignored.
+     - ``s_axis_tready`` is low.
+     - Local accesses are served. Core accesses answer ERROR with no effect, after a few wait
+       states. STATUS reads CORE_RESET = 1.
+   * - s_aresetn
+     - Playback goes on.
+     - ``s_axis_tready`` is low. The half being filled is dropped.
+     - Unaffected.
+   * - hresetn
+     - Playback goes on with the active settings.
+     - Unaffected.
+     - No transfer is taken and ``hreadyout`` is low. The staging registers, sticky bits and
+       time-out state clear. A core access in flight is dropped on the bus, and its request
+       completes in the core (see `Requests that meet`_).
+
+An access in the first cycle after a reset ends is served as follows.
+
+* After core_rst_n: a core access completes normally. The register file waits up to four hclk
+  cycles for its synchronized view of the reset to clear before it refuses an access, so an
+  access just after the release is not refused by the synchronizer delay. Its wait states are
+  longer than usual.
+* After hresetn: ``hreadyout`` stays low until the register file has left reset, three hclk
+  cycles after hresetn rises. The first transfer waits for it and is then served normally.
+* After s_aresetn or core_rst_n: ``s_axis_tready`` rises once both sides of the FIFO have left
+  reset. A word offered earlier waits. The first words are discarded up to and including the next
+  ``tlast``.
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as below. Where the order
+is free, either outcome is correct and a testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - TABLE write and the sequencer's prefetch of the same entry
+     - The prefetch has priority on the table macro, and the AHB access waits at most one cycle.
+       A write to the entry that was already prefetched makes the sequencer fetch it again. The
+       old or the new entry is played (order free). The entry playing now is not changed until
+       its next pass.
+   * - TABLE read or write and any prefetch
+     - The access takes the next free cycle of the macro.
+   * - apply while playing
+     - Allowed. Every active copy changes at one edge A, and each setting first acts at its own
+       stage (specification, Applies). A new FTW changes the slope from one group on and never
+       the phase. PHASE acts at the next start. A change of MOD.PM while playing is allowed and
+       the output follows the reference model, so firmware changes PM between runs for a clean
+       start.
+   * - MODE write while not idle
+     - ERROR, no change, no side effect (see `Mode select`_).
+   * - second synchronized apply while one is pending
+     - The whole pending set is replaced. It becomes active at the first qualifying ``dac_sync``
+       counted from the second capture. APPLY_PENDING drops during the capture and is 1 again
+       two core cycles later.
+   * - immediate apply while one is pending
+     - The staged set becomes active at C + 2 and the pending set is discarded, so the apply
+       written last wins. APPLY_PENDING clears.
+   * - core_rst_n with an apply pending
+     - The pending set is cleared and the active settings return to their reset values.
+   * - hresetn with an apply pending, or with an apply in flight
+     - A pending set is kept and activates as usual. An apply whose request is up completes in
+       the core with the whole staged set, because the staging registers clear only while
+       hresetn is asserted and no request is up. If the request is still up when hresetn ends,
+       CORE_BUSY is 1 until it completes and LATE_DONE is then set, and the staging registers
+       keep the set that the request applied. If it completes during hresetn, no sticky bit is
+       set.
+   * - RUN = 1 written while draining
+     - The engine is armed at once. A ``dac_sync`` registered before the drain ends is ignored,
+       and the first one after it starts playback.
+   * - RUN = 0 written while draining
+     - The drain goes on. An armed engine is disarmed.
+   * - RUN = 1 written while playing or armed
+     - No change.
+   * - RUN = 0 written while idle
+     - No change.
+   * - fill and playback on one half
+     - Cannot meet. The fill writes only a half that is neither ready nor owned by the
+       sequencer, and the sequencer reads only a ready half that it owns until it swaps away.
+       A released half becomes free to fill at the next edge.
+   * - s_aresetn during a fill
+     - The half being filled is dropped and refilled from word 0 of the next block. Ready and
+       playing halves are kept.
+   * - core access after a time-out
+     - ERROR after one wait state, no effect, until the outstanding request completes (see
+       `Core accesses`_).
+   * - staging write after a time-out or after hresetn with a request up
+     - ERROR, no effect, until the outstanding request completes.
+   * - W1C of LATE_DONE or LATE_REFUSED in the cycle that sets it
+     - The bit stays set.
