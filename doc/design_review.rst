@@ -1,0 +1,177 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in it and worked only
+from the requirements and the plan. Each row below is a fault they showed with a concrete case,
+the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 21 are
+cases found later, which had the same treatment and are built into the specification.
+
+A run marked planned is not written yet. Flow results are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - PM samples of 135 and then 225 degrees (24576, -24576) are averaged by the interpolator.
+       The lanes read 110, 40, -40 and -110 degrees instead of about 144, 167, -167 and -143, an
+       error of 127 degrees with wideband splatter at every such step.
+     - serious
+     - PM samples are unwrapped before the interpolator (shortest signed 16-bit step, summed in
+       26 bits), and the result is used modulo one turn.
+     - planned: pm
+   * - 2
+     - Each engine takes its FTW through its own AHB write and handshake, at least 9 core cycles
+       apart. After a 100 MHz hop in F1 every cycle of offset leaves 32 degrees of lasting phase
+       error between the channels.
+     - moderate
+     - With ``CTRL.SYNC_APPLY`` set, an apply takes effect at the next ``dac_sync``.
+     - planned: sync_apply
+   * - 3
+     - Loading the phase at the first read leaves 7 older samples in the interpolator and prefix
+       stages. With FM samples of 16000 and FM_SHIFT 24, a channel that last stopped
+       mid-waveform starts 9.6 degrees away from a fresh one, for good.
+     - moderate
+     - Invalid groups carry zeros, so the histories are clear at a start, and a start waits for
+       the drain to end. The load acts when the first group reaches the loop (see row 17).
+     - planned: restart
+   * - 4
+     - Lane phases formed as P + s_k in the next stage add s_k of one group to P of the next,
+       so every sample is ahead by s_3.
+     - minor
+     - Lanes 0 to 2 add beside the loop from the same P, and lane 3 takes the loop's sum. The
+       latency drops to 18 cycles and the PM delay follows it.
+     - planned: workload, with FM active and a non-zero FM step, against the model
+   * - 5
+     - A segment starting at 4090, played as 16 samples, reaches offset 4105. As {half, offset}
+       the read lands in the other half while the fill writes it, which breaks the single-port
+       rule.
+     - minor
+     - Offsets wrap modulo 4,096 within the half.
+     - planned: segments
+   * - 6
+     - A mode apply while playing can only wait, because playback never drains by itself. AHB
+       answers ERROR after 64 hclk cycles and the request stays pending, so every later core
+       access times out too, and the mode change lands later although firmware was told it
+       failed.
+     - serious
+     - ``CTRL.RUN`` starts and stops playback. A MODE write is refused with ERROR and no side
+       effect unless the core is idle, and the core checks again. A timed-out request stays up
+       until its acknowledge, other core accesses answer ERROR at once meanwhile, and
+       ``LATE_DONE`` or ``LATE_REFUSED`` records the outcome.
+     - planned: mode_apply (MODE write while playing, then an FTW apply and a table read),
+       dead_clock (table access with core_clk stopped)
+   * - 7
+     - With 300 words of a block in the fill half and 16 in the FIFO, core_rst_n alone clears
+       both while the fabric goes on at word 316. That word becomes word 0 of the next half, and
+       every later half is shifted by 1,264 samples until s_aresetn.
+     - serious
+     - The stream carries ``s_axis_tlast`` on the last word of every 1,024-word block, and after
+       any reset the fill discards words up to and including the next ``tlast``.
+     - planned: core_reset, stream_reset (each alone in mid-block, checking the samples played
+       afterwards)
+   * - 8
+     - A start a fixed time after ``dac_sync`` either plays the stale content of half 0 or, if
+       half 0 is being filled, reads and writes banks 0 to 3 in the same cycle.
+     - serious
+     - The sequencer reads only a half marked ready. With none it feeds zero samples at the same
+       latency and counts an underflow.
+     - planned: segments (``dac_sync`` 1 us after reset, before any half is ready)
+   * - 9
+     - Clearing enable_b asynchronously while clk_b is high cuts a phase below 444 ps at every
+       F2 core reset. Using the interlocked path instead hangs when PLL B has stopped.
+     - moderate
+     - core_rst_n does not reach the mux. The mux leaves the init through its interlocked path,
+       and a stopped-clock detector clocked by the other clock releases a dead clock's enable.
+     - clock mux bench (core_rst_n alone and the init in each mode, each clock stopped, 444 ps
+       phase check)
+   * - 10
+     - hresetn clears the staging registers while the core's synchronized request is about to
+       capture them, so FTW or coefficients can land as zeros or as a mix of old and zero bits.
+     - moderate
+     - A raised request stays up through hresetn until its acknowledge, and the staging
+       registers clear only while no request is up, so the core applies the whole set or none.
+     - planned: ahb_reset (hresetn swept across the capture window of an apply)
+   * - 11
+     - At SS the pin, a three-gate mux and the trunk take 115 to 179 ps and an ideal tree to
+       8,000 sinks 205 to 309 ps. That is 487 ps in RVT, 380 ps in LVT and 320 ps only in SLVT,
+       against 350 ps.
+     - serious
+     - 120 ps for pin, mux and trunk and 200 ps for the tree. The mux ends in one AND-OR gate,
+       and the mux and every clock buffer are SLVT (under 1,000 cells, inside the 28% cap).
+     - planned: clock tree run, insertion by segment (pin to mux, mux to trunk end, tree) in F1
+       and F2
+   * - 12
+     - The SRAM input hold check is launch + clock-to-output + path >= SRAM clock + 50 + 8 ps.
+       An SRAM clock 80 ps later than the flops fails by 37 ps at SS and needs about 58 ps of
+       buffers on each of about 630 SRAM inputs at FF, some 2,000 buffers.
+     - serious
+     - The SRAM clock pins are placed 35 to 60 ps ahead of the flops, inside the 80 ps skew
+       limit. The stage that drives the SRAM inputs has the room to pay for it.
+     - planned: post-tree hold report at FF on the SRAM inputs, with the count of hold buffers
+   * - 13
+     - A max delay of the destination period gives the core-to-s_clk read pointer 2.0 ns, more
+       than two pointer steps. Bits routed 1.9 and 0.1 ns apart let s_clk capture 00010 while the
+       pointer moves from 00001 to 00011, so the writer overwrites unread data while timing
+       passes.
+     - moderate
+     - Gray pointer bits are bounded by the smaller of the two periods and held data by the
+       destination period.
+     - planned: the constraints' crossing bounds, shown with the crossings check
+   * - 14
+     - 650 ps of logic a stage with RVT scan flops leaves 35 ps for skew and clock OCV.
+     - minor
+     - 600 ps of logic a stage, with LVT flops on the longest stages and at the converter
+       outputs.
+     - planned: placed timing at SS, worst path of each stage
+   * - 15
+     - The targets hold at SS, where 3% is 18.9 mV and each SRAM draws 6.35 mA, but the drop was
+       judged at the typical corner.
+     - minor
+     - The specification's limits judge IR drop at SS.
+     - planned: sign-off IR check
+   * - 16
+     - The north row with its halo and the 8.36 um table macro reaches x = 97.2 um, across the
+       clock pins at the north centre.
+     - minor
+     - The table macro moves to the south edge, east of the south row.
+     - planned: floorplan check script (macro places, pin sides)
+   * - 17
+     - The phase load fired one cycle late, so a restart put out four samples at the old phase.
+     - moderate
+     - P holds PHASE while no valid group reaches the loop, so the first group sees P = PHASE.
+     - planned: restart
+   * - 18
+     - A synchronized apply that waited on AHB for ``dac_sync`` either timed out or captured
+       staging that was no longer held.
+     - serious
+     - The core captures the set into a pending copy, acknowledges at once and activates it at
+       ``dac_sync``. ``STATUS.APPLY_PENDING`` shows it, a second apply replaces it, and
+       core_rst_n clears it.
+     - planned: sync_apply
+   * - 19
+     - The select register ran on the dead clock, so the block could not switch away from a dead
+       PLL.
+     - serious
+     - The select is held in hclk, is reset only by the init (both resets), and can be written
+       under core_rst_n while the selected clock is reported stopped.
+     - planned: dead_clock. Clock mux bench (stopped clocks).
+   * - 20
+     - In scan mode the functional clocks could reach core_clk through the mux, depending on the
+       state of the mux flops.
+     - serious
+     - Both functional enables are gated by NOT ``test_mode`` at the final gate, independent of
+       any flop.
+     - clock mux bench (test mode)
+   * - 21
+     - It was undefined whether an AHB reset alone stopped playback.
+     - moderate
+     - Playback continues through hresetn alone. The run state is held in core_clk,
+       ``CTRL.RUN`` reads it back, and every write of RUN reaches the core.
+     - planned: ahb_reset
