@@ -13,7 +13,7 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
    :header-rows: 1
    :widths: 4 30 9 33 24
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
