@@ -164,6 +164,7 @@ module awg_clock_mux_tb;
     follow_source = SOURCE_NONE;
     #(SETTLE_TIME);
     follow_source = source;
+    if ((^{clk_a_stopped, clk_b_stopped, enable_b_status}) === 1'bx) fail("a status output is unknown");
     if (source == SOURCE_A && enable_b_status !== 1'b0) fail("enable_b_status is not 0 on clk_a");
     if (source == SOURCE_B && enable_b_status !== 1'b1) fail("enable_b_status is not 1 on clk_b");
   endtask
@@ -201,8 +202,11 @@ module awg_clock_mux_tb;
   // RESETS
   // The block init needs both hresetn and core_rst_n. The select register
   // is cleared by it a few hclk cycles later, modelled here by a delay.
+  // Only an init on clk_b pauses the follow check, for the switch to clk_a.
   task automatic block_init();
-    follow_source = SOURCE_NONE;
+    int source;
+    source = test_mode ? SOURCE_SCAN : SOURCE_A;
+    if (follow_source != source) follow_source = SOURCE_NONE;
     #(random_time(0.0, 3.0));
     if ($unsigned($random(seed)) % 2 == 0) begin
       hresetn = 1'b0;
@@ -219,8 +223,7 @@ module awg_clock_mux_tb;
         select_b = 1'b0;
       end
       begin
-        if (test_mode) settle_and_follow(SOURCE_SCAN);
-        else settle_and_follow(SOURCE_A);
+        if (follow_source == SOURCE_NONE) settle_and_follow(source);
         #(random_time(10.0, 20.0));
       end
     join
