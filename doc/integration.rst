@@ -120,8 +120,9 @@ The block expects the stream source to do the following.
   and including the first ``tlast`` it sees.
 * Hold each word until ``s_axis_tready`` is high. ``tready`` stays low while either reset is
   asserted and while no half of the playback memory is free.
-* Average at least one word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in F2)
-  when playback runs straight through both halves, or playback underflows.
+* Average at least one word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in F2,
+  56% and 49% of the s_clk word rate) when playback runs straight through both halves, or
+  playback underflows.
 
 The chip must therefore tell the stream source about a core_rst_n as well as about s_aresetn.
 

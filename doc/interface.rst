@@ -234,19 +234,10 @@ FIFO into the fill controller (specification, Stream framing and fill).
 * ``s_axis_tready`` is high when the FIFO has room and neither s_aresetn nor core_rst_n holds
   either side of the FIFO in reset.
 * ``s_axis_tready`` falls when the FIFO fills, which happens when no half is free to fill.
-* The stream is framed in blocks of 1,024 words with ``tlast`` on word 1,023. A half is marked
-  ready when word 1,023 with ``tlast`` is written.
-* After any reset that clears the fill side (core_rst_n or s_aresetn), words are discarded up to
-  and including the next word with ``tlast``. A source that starts at a block boundary sends one
-  framing word with ``tlast`` first. Its data is not used.
-* ``tlast`` on any other word, or word 1,023 without ``tlast``, is a framing error. The half is not
-  marked ready, the framing-error counter counts one, and the same half is refilled from word 0.
-  If the bad word carried ``tlast`` the next word is word 0, otherwise words up to and including
-  the next ``tlast`` are discarded first.
-
-To keep up with playback that runs straight through both halves, the source must average one
-word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in F2), which is 56% and 49% of
-the s_clk word rate.
+* The stream is framed in blocks of 1,024 words with ``tlast`` on word 1,023. After any reset
+  that clears the fill side, words are discarded up to and including the next ``tlast``, so a
+  source that starts at a block boundary sends one framing word with ``tlast`` first. Framing
+  errors and the fill order are defined in the specification (Stream framing and fill).
 
 AHB-Lite port
 =============

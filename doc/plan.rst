@@ -178,7 +178,7 @@ edge that drives the group onto ``dac_data``.
 
 No stage depends on the mode, so the latency is 18 cycles in F1 and in F2. Markers and the
 second channel are aligned to it. The six spare cycles are kept for timing fixes that need a
-register, and a stage added anywhere must be added in both modes and in the model.
+register. A stage added anywhere must also be added to the model and to this table.
 
 Every stage is sized for at most 600 ps of logic at SS (see `Stage budget`_). Long paths are cut
 in the RTL before the floorplan is frozen.
@@ -440,8 +440,8 @@ stopped (``clk_a_stopped``, ``clk_b_stopped``). The enable chain of a stopped cl
 cleared asynchronously, which is safe because that clock is not running, so a switch away from a
 dead PLL completes. The flag clears once the clock toggles again. The mux's enable flops are
 initialised only by the init, synchronously at the falling edge of their own clock, or
-asynchronously when that clock is reported stopped. After the init the select is clk_a and
-core_clk starts on clk_a through the interlock. Until then core_clk is stopped.
+asynchronously when that clock is reported stopped. The init selects clk_a, and the mux
+moves to it through the interlock, so core_clk runs on clk_a by the time the init ends.
 
 The mux and every clock buffer on the core tree are SLVT. The clock gates take SE from
 ``scan_en``. No ICG enable is ever held by case analysis.
@@ -494,7 +494,7 @@ table says what each reset does when it is asserted alone.
      - datapath, sequencer (run state, armed, pending apply), fill, FIFO read side, active
        settings (to their reset values), counters
      - ``s_axis_tready`` is low (the FIFO write side is held cleared through a synchronized copy).
-       AHB accesses that need the core answer ERROR at once. Staging registers and
+       AHB accesses that need the core answer ERROR with no effect. Staging registers and
        ``MODE.SELECT`` are kept. The mux keeps running.
    * - s_aresetn
      - receiver, FIFO write side, FIFO read side (through a synchronized copy)
