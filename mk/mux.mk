@@ -1,4 +1,4 @@
-# CLOCK MUX BENCH AND KIT CELL MODELS
+# KIT CELL MODELS
 
 KITSIM_DIR := $(BUILD)/kitsim
 KIT_MODELS := $(KITSIM_DIR)/asap7_cells.v
@@ -34,6 +34,8 @@ $(KIT_MODELS): $(KIT_VERILOG) mk/mux.mk
 	} > $@.tmp
 	rm $(KITSIM_DIR)/asap7_cells_r.v
 	mv $@.tmp $@
+
+# CLOCK MUX BENCH
 
 MUX_BENCH_DIR := $(BUILD)/mux
 MUX_RTL := rtl/awg_core_clock_mux.sv rtl/awg_sync.sv
