@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Ratnapura-AWG is one flat block (``awg``) that is placed twice in the ASIC, once for each RF
-channel. The two copies share the PLLs, the converter's ``dac_sync`` and the AHB fabric, and each
+channel. The two copies take the same PLLs, the converter's ``dac_sync`` and the AHB fabric, and each
 has its own stream and converter lanes. These notes say what the chip must provide around each
 copy. Ports, registers and timing at the ports are in the Ratnapura-AWG interface specification.
 
@@ -21,11 +21,11 @@ Clocks
    * - clk_a
      - PLL A
      - 1.125 GHz
-     - core clock in F1, shared by both copies
+     - core clock in F1, common to both copies
    * - clk_b
      - PLL B
      - 983.04 MHz
-     - core clock in F2, shared by both copies
+     - core clock in F2, common to both copies
    * - s_clk
      - waveform fabric
      - 500 MHz

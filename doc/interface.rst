@@ -212,8 +212,8 @@ and a hold uncertainty of 8 ps.
 Converter port
 ==============
 
-Every core cycle carries one group: four samples on ``dac_data`` with ``dac_valid`` high while
-playing, or zero with ``dac_valid`` low otherwise. Playback starts 20 cycles after the edge that
+Every core cycle carries one group, which is four samples on ``dac_data`` with ``dac_valid``
+high while playing, or zero with ``dac_valid`` low otherwise. Playback starts 20 cycles after the edge that
 registers ``dac_sync``, and a sample leaves the port 18 cycles after its SRAM read, in F1 and in
 F2 (specification, Pipeline and latency, and Run control).
 
@@ -275,7 +275,8 @@ crossing whose payload is held. Only one is in flight at a time.
    * - TABLE read or write
      - one access to the segment table macro
 
-A core access answers OKAY when the core acknowledges. If no acknowledge has arrived within 64
+A core access answers OKAY when the core acknowledges it, or ERROR when the core refuses it (a
+MODE write that finds the core busy). If no acknowledge has arrived within 64
 hclk cycles it answers ERROR, so a stopped core clock cannot hang the bus. The request then stays
 up until its acknowledge arrives, and meanwhile:
 
