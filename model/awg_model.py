@@ -11,12 +11,15 @@ Datapath
     for that group: Output.valid, Output.samples (four signed 14-bit values,
     lane 0 first) and Output.data (the 56-bit dac_data word).
 
-    timeline is a list of (A, Settings): the set becomes active at edge A,
-    counted on the same scale as the slot index. A value registered at edge X
-    uses the last set with A <= X. MOD is taken at E3 (edge e + 3), the FTW
-    multiples at E6, the equalizer taps at E15, and PHASE whenever the loop
-    loads (edge e + 8 of an invalid group). Before the first entry the reset
-    values of Settings() are active.
+    timeline is a list of (A, Settings): the active copies change at edge A,
+    counted on the same scale as the slot index. A stage register loaded at
+    edge X takes the set that was active in the cycle before X, which is the
+    last set with A < X. For the group read at edge e, MOD is registered at
+    E3 (edge e + 3), the FTW multiples at E6, the equalizer products at E15,
+    and PHASE is loaded into the loop at edge e + 8 of every invalid group.
+    A set that becomes active at A is thus first used by the group that
+    reaches E3 at A + 1, whose output leaves the port at A + 16. Before the
+    first entry the reset values of Settings() are active.
 
 Sequencer
     sequence(table, fills, count, current_half=0) -> list[Read]
@@ -35,6 +38,14 @@ Stream
 Helpers: sine_sample(t) evaluates one lane without dither, play() runs the
 sequencer into the datapath, and Settings, Fill, Read and Output are plain
 records. Tables come from model/tables.json, written by gen_tables.py.
+
+Command line
+    awg_model.py play CASE.json prints "valid data" per group, one line for
+    every slot of the run and its drain. CASE.json holds "table" (entries from
+    0, the rest are 0), "fills" ([{slot, half, samples}]), "reads" (slots of
+    the run) and optionally "settings" ([{edge, pm, fm_shift, dither, ftw,
+    phase, eq0, eq1, select}]), "eq_taps" and "current_half".
+    awg_model.py sine T... and awg_model.py tables print lane values and tables.
 """
 
 import argparse
@@ -143,9 +154,14 @@ class Timeline:
         self.sets = [settings for _, settings in entries]
         self.initial = Settings()
 
-    def at(self, edge):
+    def active(self, edge):
+        """The set held by the active copies after edge."""
         index = bisect.bisect_right(self.edges, edge)
         return self.sets[index - 1] if index else self.initial
+
+    def registered(self, edge):
+        """The set seen by a register loaded at edge."""
+        return self.active(edge - 1)
 
 
 # SINE LANE
@@ -211,7 +227,7 @@ def run_datapath(slots, timeline=None, eq_taps=4, trace=None):
     previous_x = 0
     unwrapped = 0
     history = [0] * 8
-    loop_phase = settings.at(7).phase & MASK48     # loaded by the idle slot before slot 0
+    loop_phase = settings.registered(7).phase & MASK48     # loaded by the idle slot before slot 0
     dither_state = list(seeds)
     lane_history = [0] * (eq_taps - 1)
     outputs = []
@@ -221,7 +237,7 @@ def run_datapath(slots, timeline=None, eq_taps=4, trace=None):
         valid = x is not None
 
         # E3 unwrap and history
-        mod = settings.at(edge + 3)
+        mod = settings.registered(edge + 3)
         if valid:
             step = signed(x - previous_x, 16)
             unwrapped = (unwrapped + step) & MASK26
@@ -237,7 +253,7 @@ def run_datapath(slots, timeline=None, eq_taps=4, trace=None):
         y = interpolate(history) if valid else [0] * LANES
 
         # E6 and E7 offsets and prefix sums
-        ftw = settings.at(edge + 6).ftw & MASK48
+        ftw = settings.registered(edge + 6).ftw & MASK48
         prefix = []
         running = 0
         for k in range(LANES):
@@ -251,7 +267,7 @@ def run_datapath(slots, timeline=None, eq_taps=4, trace=None):
             loop_phase = theta[3]
         else:
             theta = [0] * LANES
-            loop_phase = settings.at(edge + 8).phase & MASK48
+            loop_phase = settings.registered(edge + 8).phase & MASK48
 
         # E9 offset, dither, truncation and E10 to E14 sine
         lanes = []
@@ -270,7 +286,7 @@ def run_datapath(slots, timeline=None, eq_taps=4, trace=None):
             lanes.append(sine_sample(t))
 
         # E15 to E17 equalizer
-        taps = settings.at(edge + 15).eq_taps(eq_taps)
+        taps = settings.registered(edge + 15).eq_taps(eq_taps)
         stream = lane_history + lanes
         equalized = []
         for k in range(LANES):

@@ -189,14 +189,14 @@ def check_fm_and_hop():
     thetas = [theta for group in trace for theta in group["theta"]]
     steps = [(thetas[i] - thetas[i - 1]) & MASK48 for i in range(1, len(thetas))]
     offset = (fm_value << fm_shift) & MASK48
-    first_after = 4 * (hop_edge - 6)
+    first_after = 4 * (hop_edge - 5)
     settled = steps[4 * 8:]
     expected = [(ftw_before + offset) & MASK48 if i + 4 * 8 + 1 < first_after else (ftw_after + offset) & MASK48
                 for i in range(len(settled))]
     wrong = [i for i, (got, want) in enumerate(zip(settled, expected)) if got != want]
     record("FM offset and FTW hop", not wrong,
-           f"phase steps are FTW + (x << FM_SHIFT), the hop lands at the group whose E6 is edge {hop_edge} "
-           f"with no phase jump" if not wrong else f"{len(wrong)} wrong phase steps, first at sample {wrong[0] + 33}")
+           f"phase steps are FTW + (x << FM_SHIFT), an FTW active at edge {hop_edge} is first used by "
+           f"the group registered at E6 one edge later, with no phase jump" if not wrong else f"{len(wrong)} wrong phase steps, first at sample {wrong[0] + 33}")
 
 
 # RESTART
