@@ -44,3 +44,15 @@ lint: $(KIT_MODELS) ## Verilator lint of the whole design with the kit and SRAM 
 	} > $(LINT_DIR)/models.vlt
 	verilator --lint-only -Wall --top-module awg_top $(LINT_DIR)/models.vlt \
 	    $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES)
+
+REGS_UNIT_DIR := $(BUILD)/top/regs_unit
+REGS_UNIT_SOURCES := rtl/awg_sync.sv rtl/awg_reset_sync.sv rtl/awg_clock_gate.sv rtl/awg_regs.sv rtl/awg_core_cfg.sv
+
+.PHONY: regs-unit
+regs-unit: $(KIT_MODELS) ## unit bench of the register file and the core configuration
+	mkdir -p $(REGS_UNIT_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module awg_regs_tb --Mdir $(REGS_UNIT_DIR) -o awg_regs_tb \
+	    $(KIT_MODELS) $(REGS_UNIT_SOURCES) tb/unit/awg_regs_tb.sv > $(REGS_UNIT_DIR)/build.log 2>&1 \
+	    || { tail -20 $(REGS_UNIT_DIR)/build.log; exit 1; }
+	$(REGS_UNIT_DIR)/awg_regs_tb | tee $(REGS_UNIT_DIR)/run.log
+	grep -q '^BENCH PASS' $(REGS_UNIT_DIR)/run.log && ! grep -q 'BENCH FAIL' $(REGS_UNIT_DIR)/run.log

@@ -212,7 +212,7 @@ module awg_regs #(
   // access just after the reset ends is not refused by the synchronizer delay alone.
   assign reset_refused = core_reset_h && (core_request || wait_count >= 6'(RESET_GRACE_CYCLES - 1));
   assign refuse = busy_late || reset_refused || mode_refused || timeout;
-  assign raise = bus_state == BUS_WAIT && !refuse && !core_reset_h && request_free;
+  assign raise = rst_n && bus_state == BUS_WAIT && !refuse && !core_reset_h && request_free;
 
   // BUS STATE
   always_ff @(posedge hclk) begin
@@ -370,10 +370,19 @@ module awg_regs #(
   end
 
   // STAGING REGISTERS
-  // Cleared by the AHB reset only while no request is up, because the core may still capture them.
+  // An AHB reset clears them only once no request is up, because the core may still capture them.
+  logic staging_reset_pending;
   logic staging_clear;
 
-  assign staging_clear = !rst_n && !core_request;
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      staging_reset_pending <= 1'b1;
+    end else if (!core_request) begin
+      staging_reset_pending <= 1'b0;
+    end
+  end
+
+  assign staging_clear = (!rst_n || staging_reset_pending) && !core_request;
 
   logic [6:0] mod_reg;
   logic [3:0] staging_write;
