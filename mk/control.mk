@@ -3,7 +3,7 @@
 CONTROL_BUILD := $(BUILD)/control
 CONTROL_THREADS ?= 2
 CONTROL_KIT_SRAMS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v
-CONTROL_BENCHES := awg_stream_rx_tb awg_fill_tb awg_sequencer_tb
+CONTROL_BENCHES := awg_stream_rx_tb awg_fill_tb awg_sequencer_tb awg_control_tb
 
 awg_stream_rx_tb_SOURCES := rtl/awg_sync.sv rtl/awg_reset_sync.sv rtl/awg_stream_rx.sv
 awg_fill_tb_SOURCES := rtl/awg_fill.sv
