@@ -26,7 +26,8 @@ Sequencer
 
     table is the 256-entry segment table (32-bit words). fills is a list of
     Fill(slot, half, samples): the half holds those 4,096 samples and counts as
-    ready for reads at that slot or later. A half is released when the
+    ready for reads at that slot or later. In the RTL this means half_ready is
+    high in the cycle that issues read slot - 1. A half is released when the
     sequencer swaps away from it and needs a new Fill before it is ready
     again. current_half is the half the sequencer owns or waits for at the
     start (0 after a core reset). Read slot 0 is the first read of a run.
