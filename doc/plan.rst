@@ -603,18 +603,23 @@ coefficients of both equalizer sets. ``MODE`` is not part of it.
      - First use
    * - MOD
      - FM, FM_SHIFT 0, no dither
-     - read at E3 by the first group that reaches E3 at or after A, and carried with the group.
-       Its first output leaves the port 15 cycles later.
+     - read at E3 and carried with the group. The first group to use it is the one that E3
+       loads at A + 1, and its first output leaves the port at A + 16.
    * - FTW
      - 0
-     - multiples read at E6, 12 cycles before the port. The phase slope changes from that group on
-       and the phase never jumps.
+     - multiples read at E6. The first group to use them is the one that E6 loads at A + 1, and
+       it leaves the port at A + 13. The phase slope changes from that group on and the phase
+       never jumps.
    * - PHASE
      - 0
      - loaded into P while no valid group reaches the loop, so it acts at the next start
    * - EQ sets 0 and 1
      - pass-through
-     - read at E15, 3 cycles before the port
+     - read at E15. The first group to use them is the one that E15 loads at A + 1, and it
+       leaves the port at A + 4.
+
+A stage register loaded at edge X takes the settings that were active before X, so a set that
+becomes active at edge A first acts on what the stages load at A + 1.
 
 Immediate apply (``CTRL.SYNC_APPLY`` = 0). The core captures the staged set at edge C, computes
 the FTW multiples and makes the whole set active at edge A = C + 2. Every active copy changes at
