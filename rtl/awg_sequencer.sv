@@ -106,7 +106,8 @@ module awg_sequencer (
   assign swap = entry_end & entry_last & half_ready[~read_half];
   assign replay = entry_end & entry_last & ~half_ready[~read_half];
 
-  // A zero-feed ends at the edge after the wanted half becomes ready
+  // A zero feed ends one edge after half_ready rises: entry 0's first address is registered
+  // then, and the SRAM captures it at the edge after, by which time word 1,023 is written.
   assign zero_feed_end = playing & read_zero & half_ready[read_half];
   assign begin_entry = (start & half_ready[read_half]) | zero_feed_end | entry_end;
 
