@@ -15,6 +15,7 @@ RTL_FILES := \
 	rtl/awg_sequencer.sv \
 	rtl/awg_interp.sv \
 	rtl/awg_prefix_adder.sv \
+	rtl/awg_carry_save.sv \
 	rtl/awg_accum.sv \
 	rtl/awg_sine_lane.sv \
 	rtl/awg_equalizer.sv \
@@ -36,6 +37,9 @@ rtl-files: ## print the ordered RTL file list
 lint: $(KIT_MODELS) ## Verilator lint of the whole design with the kit and SRAM models
 	@for file in $(RTL_FILES) $(SRAM_MODELS); do \
 	    test -f $$file || { echo "lint: missing $$file"; exit 1; }; \
+	done
+	@for file in rtl/*.sv; do \
+	    echo " $(RTL_FILES) " | grep -q " $$file " || { echo "lint: $$file is not in RTL_FILES"; exit 1; }; \
 	done
 	mkdir -p $(LINT_DIR)
 	{ echo '`verilator_config'; \
