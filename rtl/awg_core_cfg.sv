@@ -100,6 +100,8 @@ module awg_core_cfg #(
   logic           start;
   logic           command_clock;
   logic [2:0]     command_op;
+  logic [7:0]     command_index;
+  logic [31:0]    command_data;
 
   assign start = command_state == COMMAND_IDLE && request_sync;
 
@@ -109,9 +111,6 @@ module awg_core_cfg #(
     .test_enable (scan_en),
     .gated_clk   (command_clock)
   );
-
-  logic [7:0]     command_index;
-  logic [31:0]    command_data;
 
   always_ff @(posedge command_clock) begin
     command_op <= op;

@@ -87,12 +87,12 @@ module awg_top #(
   );
 
   // RESETS
-  logic core_rst_sync_n;                  // core_rst_n in core_clk
-  logic fill_rst_sync_n;                  // core_rst_n or s_aresetn in core_clk
-  logic stream_rst_sync_n;                // s_aresetn or core_rst_n in s_clk
-  logic ahb_rst_sync_n;                   // hresetn in hclk
-  logic ahb_core_rst_sync_n;              // core_rst_n in hclk
-  logic init_rst_sync_n;                  // hresetn and core_rst_n in hclk
+  logic core_rst_sync_n;           // core_rst_n in core_clk
+  logic stream_core_rst_sync_n;    // core_rst_n or s_aresetn in core_clk
+  logic stream_rst_sync_n;         // s_aresetn or core_rst_n in s_clk
+  logic ahb_rst_sync_n;            // hresetn in hclk
+  logic ahb_core_rst_sync_n;       // core_rst_n in hclk
+  logic init_rst_sync_n;           // hresetn and core_rst_n in hclk
   logic stream_or_core_rst_n;
 
   assign stream_or_core_rst_n = s_aresetn & core_rst_n;
@@ -104,11 +104,11 @@ module awg_top #(
     .sync_rst_n  (core_rst_sync_n)
   );
 
-  awg_reset_sync u_fill_reset_sync (
+  awg_reset_sync u_stream_core_reset_sync (
     .clk         (core_clk),
     .async_rst_n (stream_or_core_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (fill_rst_sync_n)
+    .sync_rst_n  (stream_core_rst_sync_n)
   );
 
   awg_reset_sync u_stream_reset_sync (
@@ -160,7 +160,7 @@ module awg_top #(
     .s_axis_tready (s_axis_tready),
     .s_axis_tlast  (s_axis_tlast),
     .clk           (core_clk),
-    .rst_n         (fill_rst_sync_n),
+    .rst_n         (stream_core_rst_sync_n),
     .fifo_valid    (fifo_valid),
     .fifo_data     (fifo_data),
     .fifo_last     (fifo_last),
@@ -170,7 +170,7 @@ module awg_top #(
   awg_fill u_fill (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .stream_rst_n  (fill_rst_sync_n),
+    .stream_rst_n  (stream_core_rst_sync_n),
     .fifo_valid    (fifo_valid),
     .fifo_data     (fifo_data),
     .fifo_last     (fifo_last),
