@@ -14,6 +14,8 @@
     "rtl/awg_playback_mem.sv",
     "rtl/awg_sequencer.sv",
     "rtl/awg_interp.sv",
+    "rtl/awg_prefix_adder.sv",
+    "rtl/awg_carry_save.sv",
     "rtl/awg_accum.sv",
     "rtl/awg_sine_lane.sv",
     "rtl/awg_equalizer.sv",
@@ -23,30 +25,94 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "clk_b", "period_ns": 1.017253, "target_ns": 1.017253},
-    {"port": "s_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_a",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 1.017253,
+      "target_ns": 1.017253
+    },
+    {
+      "port": "s_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_aresetn", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "s_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "awg_tb",
-    "files": ["tb/awg_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/awg_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=f2_stream",
+      "+test=pm",
+      "+test=sync_apply",
+      "+test=restart",
+      "+test=segments",
+      "+test=mode_apply",
+      "+test=core_reset",
+      "+test=stream_reset",
+      "+test=ahb_reset",
+      "+test=dead_clock"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/awg_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/f1.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/f1.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
