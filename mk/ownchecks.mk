@@ -13,7 +13,8 @@ OWN_SPEF ?= $(OWN_EXTRACTED)
 OWN_FLOORPLAN_DB ?= $(OWN_FLOW_DIR)/scan_swap.odb
 OWN_THREADS ?= 2
 OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-slvt own-clock own-outline own-utilization
-OWN_OPENROAD := openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
+OWN_TIMEOUT ?= 3600
+OWN_OPENROAD := timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
 
 .PHONY: own-checks own-checks-faults own-spef $(OWN_CHECKS)
 

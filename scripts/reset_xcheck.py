@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import subprocess
@@ -23,6 +24,23 @@ def run(command, log, timeout):
         print("\n".join(lines[-15:]))
         raise NetlistError(f"{command[0]} failed with exit code {result.returncode} (see {log})")
     return lines
+
+
+def elaborate(sources, out_dir, timeout):
+    """Write the RTL as plain Verilog processes that Icarus can read."""
+    lib_dir = f"{PLATFORM_DIR}/lib/NLDM"
+    libraries = sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*_SS_nldm_2*.lib*"))
+    libraries += [f"{lib_dir}/fakeram_256x64.lib", f"{lib_dir}/fakeram7_256x32.lib"]
+    target = os.path.join(out_dir, "awg_top_elaborated.v")
+    script = os.path.join(out_dir, "elaborate.ys")
+    with open(script, "w") as handle:
+        for library in libraries:
+            handle.write(f"read_liberty -lib -overwrite {library}\n")
+        handle.write(f"read_slang --top awg_top {' '.join(sources)}\n")
+        handle.write("hierarchy -check -top awg_top\nproc\nopt_clean\n")
+        handle.write(f"write_verilog -noattr {target}\n")
+    run(["yosys", "-q", "-s", script], os.path.join(out_dir, "elaborate.log"), timeout)
+    return target
 
 
 def main():
@@ -52,9 +70,17 @@ def main():
         srams = os.path.join(args.out, "srams.v")
         write_sram_models(args.sram_models, srams)
 
+        # Icarus cannot read every construct of the RTL, so the RTL is first
+        # elaborated by Yosys into processes and multiplexers, with no
+        # optimization. An unknown select then yields an unknown result where
+        # an if statement in the RTL would have hidden it.
+        design = args.sources
+        if not args.netlist:
+            design = [elaborate(args.sources, args.out, args.timeout)]
+
         binary = os.path.join(args.out, "awg_reset_tb.vvp")
         run(["iverilog", "-g2012", "-o", binary, "-s", "awg_reset_tb",
-             args.bench, models, srams, *args.sources],
+             args.bench, models, srams, *design],
             os.path.join(args.out, "compile.log"), args.timeout)
         lines = run(["vvp", "-n", binary], os.path.join(args.out, "sim.log"), args.timeout)
     except (NetlistError, OSError) as error:
