@@ -34,6 +34,7 @@ rtl-files: ## print the ordered RTL file list
 	@for file in $(RTL_FILES); do echo $$file; done
 
 # The kit and SRAM models are waived as a whole, so only the project's own files are judged.
+# Their specify blocks warn while parsing, before the waiver applies, hence -Wno-SPECIFYIGN.
 lint: $(KIT_MODELS) ## Verilator lint of the whole design with the kit and SRAM models
 	@for file in $(RTL_FILES) $(SRAM_MODELS); do \
 	    test -f $$file || { echo "lint: missing $$file"; exit 1; }; \
@@ -46,7 +47,7 @@ lint: $(KIT_MODELS) ## Verilator lint of the whole design with the kit and SRAM 
 	  echo 'lint_off -file "$(abspath $(KIT_MODELS))"'; \
 	  echo 'lint_off -file "$(PLATFORM_DIR)/verilog/*"'; \
 	} > $(LINT_DIR)/models.vlt
-	verilator --lint-only -Wall --top-module awg_top $(LINT_DIR)/models.vlt \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module awg_top $(LINT_DIR)/models.vlt \
 	    $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES)
 
 REGS_UNIT_DIR := $(BUILD)/top/regs_unit
