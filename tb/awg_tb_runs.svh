@@ -1,0 +1,464 @@
+  // WORKLOAD
+  // F1 streaming through fill and swap of several halves, FM with a shift and
+  // a carrier, measuring the latency and the sustained rate.
+  task automatic run_workload();
+    int stop_group;
+    real rate;
+
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+
+    start_playback(0, 1'b1);
+    monitor_wait_group(0, 64);
+    rate_edges = 0;
+    rate_samples = 0;
+    rate_on = 1'b1;
+
+    stop_group = run_value(1);
+    monitor_wait_group(stop_group / 2, 2 * stop_group);
+    ahb::expect_value(REG_STATUS, 32'h2, 32'h7);
+    ahb::expect_value(REG_TABLE, param(P_TABLE), 32'hFFFF_FFFF);
+    monitor_wait_group(stop_group, 2 * stop_group);
+    rate_on = 1'b0;
+    rate = real'(rate_samples) / real'(rate_edges);
+    $display("FIGURE samples_per_cycle %0.4f", rate);
+    if (rate_edges < 2 * BLOCK) fail("sustained window too short");
+
+    stop_playback();
+    expect_counters(0, 0);
+  endtask
+
+  // F2 STREAM
+  // Flushed switch to clk_b, streaming in F2 through fill and swap, then back
+  // to F1, where the next start plays the kept half again from entry 0.
+  task automatic run_f2_stream();
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+
+    ahb::write(REG_MODE, 32'h1);
+    ahb::wait_status(ST_CLK_B_ACTIVE, 1'b1, 16, "clk_b selected");
+    core_on_b = 1'b1;
+    ahb::expect_value(REG_MODE, 32'h1, 32'h1);
+
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+    start_playback(0, 1'b1);
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    stop_playback();
+
+    ahb::write(REG_MODE, 32'h0);
+    ahb::wait_status(ST_CLK_B_ACTIVE, 1'b0, 16, "clk_a selected again");
+    core_on_b = 1'b0;
+    ahb::expect_value(REG_MODE, 32'h0, 32'h1);
+
+    start_playback(1, 1'b0);
+    monitor_wait_group(run_value(2), 4 * run_value(2));
+    stop_playback();
+    expect_counters(0, 0);
+  endtask
+
+  // PM
+  task automatic run_pm();
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+    start_playback(0, 1'b1);
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    stop_playback();
+    expect_counters(0, 0);
+  endtask
+
+  // SYNCHRONIZED APPLY
+  // Each hop is staged and applied with SYNC_APPLY set at its own time, and
+  // dac_sync is registered at a scheduled edge; the expected data changes at
+  // exactly the stage edges that follow.
+  task automatic run_sync_apply();
+    int hops;
+    int slot;
+    int set;
+    int kind;
+    int sync_offset;
+    longint start_edge;
+
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+
+    sync_apply = 1'b1;
+    write_ctrl(1'b0);
+    ahb::expect_value(REG_CTRL, 32'h2, 32'h3);
+    start_playback(0, 1'b1);
+    start_edge = sync_edge;
+
+    hops = run_value(1);
+    for (int hop = 0; hop < hops; hop++) begin
+      slot = 2 + 5 * hop;
+      set = run_value(slot);
+      kind = run_value(slot + 1);
+      sync_offset = run_value(slot + 4);
+      core_wait_until(start_edge + run_value(slot + 3));
+
+      // kind 2: an apply of another set is replaced by a second apply
+      if (kind == 2) begin
+        stage_settings(run_value(slot + 2), 1'b0);
+        apply_settings();
+      end
+      stage_settings(set, 1'b0);
+      apply_settings();
+      if (ahb::waits > 8) fail($sformatf("synchronized apply waited %0d cycles", ahb::waits));
+      ahb::expect_value(REG_STATUS, 32'h1 << ST_APPLY_PENDING, 32'h1 << ST_APPLY_PENDING);
+
+      // kind 1: staging writes after the apply must not reach the pending set
+      if (kind == 1) begin
+        ahb::write(REG_FTW_LO, ~set_word(set, SET_FTW_LO));
+        ahb::write(REG_MOD, set_word(set, SET_MOD) ^ 32'h0000_0300);
+      end
+
+      if (core_edge + 2 >= start_edge + sync_offset)
+        fail($sformatf("hop %0d: staging ran past its dac_sync", hop));
+      core_wait_until(start_edge + sync_offset - 1);
+      dac_sync = 1'b1;
+      core_wait(1);
+      dac_sync = 1'b0;
+      ahb::wait_status(ST_APPLY_PENDING, 1'b0, 4, "pending set taken at dac_sync");
+      ahb::expect_value(REG_STATUS, 32'h2, 32'h7);
+    end
+
+    monitor_wait_group(section_length(0) - 64, section_length(0) * 2);
+    stop_playback();
+  endtask
+
+  // RESTART
+  // Both halves hold the same block, so a start plays the same samples whichever
+  // half it takes; the second start follows a run stopped mid-segment.
+  task automatic run_restart();
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+
+    // RUN cleared while armed disarms, so dac_sync starts nothing
+    write_ctrl(1'b1);
+    ahb::wait_status(ST_ARMED, 1'b1, 16, "armed");
+    write_ctrl(1'b0);
+    ahb::wait_status(ST_ARMED, 1'b0, 16, "disarmed");
+    pulse_sync();
+    core_wait(LATENCY + 16);
+    ahb::expect_value(REG_STATUS, 32'h1, 32'h7);
+
+    start_playback(0, 1'b1);
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    stop_playback();
+
+    start_playback(0, 1'b0);
+    monitor_wait_group(run_value(2), 4 * run_value(2));
+    stop_playback();
+  endtask
+
+  // SEGMENTS
+  // dac_sync before any half is ready gives a zero-feed start; the half is then
+  // played from entry 0, replayed once with an underflow, and left for the next.
+  task automatic run_segments();
+    int visit;
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+
+    start_playback(0, 1'b1);
+    mon_a_clamp = 1'b1;
+    monitor_allow_switch(1, 1'b0, 0, section_length(0) + 4 * BLOCK, 0, 0);
+    core_wait(LATENCY + 8);
+    expect_counters(1, 0);
+    ahb::expect_value(REG_STATUS, 32'h0, (32'h1 << ST_HALF0_READY) | (32'h1 << ST_HALF1_READY));
+
+    stream_release_blocks(1);
+    ahb::wait_status(ST_HALF0_READY, 1'b1, 400, "half 0 ready");
+    while (mon_switch_group < 0) begin
+      @(core_rise);
+      if (mon_group > run_value(0)) begin
+        fail("zero feed went on after half 0 was ready");
+        break;
+      end
+    end
+    $display("segments: half 0 started at group %0d", mon_switch_group);
+
+    visit = run_value(1);
+    monitor_wait_group(mon_switch_group + visit + 8, 2 * visit);
+    expect_counters(2, 0);
+    stream_release_blocks(2);
+    monitor_wait_group(mon_switch_group + 2 * visit + run_value(2), 2 * visit);
+    stop_playback();
+    expect_counters(2, 0);
+  endtask
+
+  // MODE APPLY
+  task automatic run_mode_apply();
+    bit error;
+    int apply_group;
+    int collision_group;
+    logic [31:0] data;
+
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+    start_playback(0, 1'b1);
+
+    // a mode change while playing is refused and changes nothing
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    ahb::write_response(REG_MODE, 32'h1, error);
+    if (!error) fail("MODE written while playing answered OKAY");
+    ahb::expect_value(REG_MODE, 32'h0, 32'h1);
+    ahb::expect_value(REG_STATUS, 32'h2, (32'h1 << ST_CLK_B_ACTIVE) | 32'h7);
+
+    // an immediate FTW apply still works, and so does a table read
+    stage_settings(1, 1'b0);
+    apply_group = run_value(2);
+    monitor_wait_group(apply_group, 4 * apply_group);
+    monitor_allow_switch(1, 1'b1, run_value(3), run_value(4), section_offset(2), run_value(5));
+    apply_settings();
+    ahb::expect_value(REG_TABLE + 12'h4, param(P_TABLE + 1), 32'hFFFF_FFFF);
+    monitor_wait_group(run_value(3) + run_value(4) + 4, 4 * run_value(4));
+    if (mon_switch_group < 0) fail("the FTW apply never reached the port");
+
+    // rewrite entry 1 while it is prefetched: either entry may play
+    collision_group = run_value(6);
+    monitor_wait_group(collision_group, 4 * collision_group);
+    mon_either = 1'b1;
+    mon_b_base = section_offset(3);
+    mon_b_end = mon_b_base + section_length(3);
+    ahb::write(REG_TABLE + 12'h4, run_value(7));
+    monitor_wait_group(run_value(8), 4 * run_value(8));
+    $display("mode_apply: the prefetch took the %s entry", mon_ok_b ? "new" : "old");
+    stop_playback();
+    mon_either = 1'b0;
+
+    // a table access with core_clk stopped times out and completes later
+    clk_a_on = 1'b0;
+    hclk_wait(40);
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CLK_A_STOPPED, 32'h1 << ST_CLK_A_STOPPED);
+    ahb::write_response(REG_TABLE + 12'h8, run_value(9), error);
+    if (!error) fail("table write with core_clk stopped answered OKAY");
+    if (ahb::waits < AHB_TIMEOUT - 4)
+      fail($sformatf("table write timed out after %0d wait states", ahb::waits));
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CORE_BUSY, (32'h1 << ST_CORE_BUSY) | (32'h3 << ST_LATE_DONE));
+    ahb::read_error(REG_TABLE, 1);
+    ahb::write_error(REG_FTW_LO, 32'h1234_5678, 1);
+    ahb::write_error(REG_APPLY, 32'h1, 1);
+
+    clk_a_on = 1'b1;
+    ahb::wait_status(ST_CORE_BUSY, 1'b0, 64, "late table write completed");
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE,
+               (32'h3 << ST_LATE_DONE) | (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CORE_BUSY));
+    ahb::write(REG_STATUS, 32'h1 << ST_LATE_DONE);
+    ahb::expect_value(REG_STATUS, 32'h0, 32'h3 << ST_LATE_DONE);
+    ahb::expect_value(REG_TABLE + 12'h8, run_value(9), 32'hFFFF_FFFF);
+    ahb::read(REG_FTW_LO, data);
+    if (data !== set_word(1, SET_FTW_LO)) fail("staging write during the time-out was taken");
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    bit error;
+    logic [31:0] data;
+
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_limit = int'(param(P_STREAM_WORDS));
+    ahb::wait_status(ST_HALF0_READY, 1'b1, 400, "half 0 ready");
+    start_playback(0, 1'b1);
+
+    // reset in the middle of block 1, while it fills half 1
+    while (stream_position < 1 + BLOCK + run_value(1)) @(posedge s_clk);
+    hclk_wait(1);
+    core_rst_n = 1'b0;
+    monitor_off();
+    core_wait(3);
+    monitor_idle();
+    s_clk_wait(4);
+    stream_tready_low = 1'b1;
+    ahb::wait_status(ST_CORE_RESET, 1'b1, 8, "core reset seen");
+    ahb::read_error(REG_TABLE, 8);
+    ahb::write_error(REG_APPLY, 32'h1, 8);
+    hclk_wait(4);
+
+    // an access in the first hclk cycle after the reset ends
+    core_rst_n = 1'b1;
+    stream_tready_low = 1'b0;
+    ahb::transfer(1'b0, REG_TABLE, 32'h0, 3'b010, 1'b1, data, error);
+    if (error || data !== param(P_TABLE))
+      fail($sformatf("table read in the first cycle after core_rst_n: %h, error %b", data, error));
+    ahb::wait_status(ST_CORE_RESET, 1'b0, 8, "core reset released");
+    expect_counters(0, 0);
+    ahb::expect_value(REG_STATUS, 32'h1, 32'h7);
+
+    // the rest of block 1 is discarded, then two framing errors, then whole blocks
+    apply_settings();
+    write_table(1'b0);
+    wait_halves_ready();
+    expect_counters(0, 2);
+    start_playback(1, 1'b0);
+    monitor_wait_group(run_value(2), 4 * run_value(2));
+    stop_playback();
+  endtask
+
+  // STREAM RESET
+  task automatic run_stream_reset();
+    int visit;
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+
+    // back-pressure: tvalid gaps, then tready low with both halves and the FIFO full
+    stream_gap_percent = 30;
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+    wait_stream_stall();
+    if (stream_accepted != 1 + 2 * BLOCK + 16)
+      fail($sformatf("%0d words accepted with both halves full, expected %0d", stream_accepted, 1 + 2 * BLOCK + 16));
+    stream_tready_low = 1'b1;
+    s_clk_wait(64);
+    stream_tready_low = 1'b0;
+    stream_gap_percent = 0;
+
+    start_playback(0, 1'b1);
+
+    // s_aresetn alone while block 2 fills half 0
+    visit = run_value(1);
+    while (stream_position < 1 + 2 * BLOCK + run_value(2)) @(posedge s_clk);
+    #(DRIVE);
+    s_aresetn = 1'b0;
+    s_clk_wait(1);
+    stream_tready_low = 1'b1;
+    s_clk_wait(6);
+    s_aresetn = 1'b1;
+    stream_tready_low = 1'b0;
+
+    monitor_wait_group(2 * visit + 8, 4 * visit);
+    expect_counters(1, 0);
+    monitor_wait_group(3 * visit + run_value(3), 4 * visit);
+    stop_playback();
+    expect_counters(1, 0);
+  endtask
+
+  // AHB RESET
+  // hresetn is swept across the capture window of an immediate apply. Sets 0
+  // and 1 differ in FTW by a quarter turn per lane and in the coefficients, so
+  // the output shows whether the whole set was taken.
+  task automatic run_ahb_reset();
+    int trials;
+    int first;
+    int spacing;
+    int window;
+    int width;
+    int active;
+    int target;
+    int applied;
+    int group;
+    real delay;
+    bit error;
+    logic [31:0] data;
+
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    ahb::wait_status(ST_HALF0_READY, 1'b1, 400, "half 0 ready");
+    start_playback(0, 1'b1);
+
+    trials = run_value(1);
+    first = run_value(2);
+    spacing = run_value(3);
+    window = run_value(4);
+    width = run_value(5);
+    active = 0;
+    applied = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      target = 1 - active;
+      group = first + trial * spacing;
+      stage_settings(target, 1'b0);
+      monitor_wait_group(group, 2 * spacing);
+      monitor_allow_switch(target, 1'b1, group, window,
+                           section_offset(2 + target) + trial * window * width, width);
+      delay = 3.0 + 0.8 * trial;
+      fork
+        begin
+          ahb::transfer(1'b1, REG_APPLY, 32'h1, 3'b010, 1'b0, data, error);
+        end
+        begin
+          @(posedge hclk);
+          #(DRIVE + delay);
+          hresetn = 1'b0;
+        end
+      join
+
+      hclk_wait(3);
+      hresetn = 1'b1;
+      ahb::transfer(1'b0, REG_CTRL, 32'h0, 3'b010, 1'b1, data, error);
+      if (error || data[0] !== 1'b1)
+        fail($sformatf("trial %0d: CTRL read in the first cycle after hresetn: %h, error %b", trial, data, error));
+      ahb::expect_value(REG_STATUS, 32'h2, 32'h7);
+
+      monitor_wait_group(group + window + width, 2 * window);
+      mon_switch_ok = 1'b0;
+      if (mon_switch_group >= 0) begin
+        active = target;
+        applied++;
+      end
+      $display("ahb_reset: trial %0d, hresetn %0.2f ns after the address phase: %s", trial, delay,
+               mon_switch_group >= 0 ? "whole set applied" : "nothing applied");
+    end
+    if (applied == 0 || applied == trials)
+      fail($sformatf("the sweep applied %0d of %0d sets; it must see both outcomes", applied, trials));
+    stop_playback();
+  endtask
+
+  // DEAD PLL
+  // clk_a never runs. Under core_rst_n the select moves to clk_b directly, the
+  // mux completes the switch, and F2 playback works.
+  task automatic run_dead_clock();
+    power_up(1'b1);
+    hclk_wait(40);
+    ahb::expect_value(REG_STATUS, (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CORE_RESET),
+               (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CORE_RESET) | (32'h1 << ST_CLK_B_ACTIVE));
+    ahb::write(REG_MODE, 32'h1);
+    ahb::wait_status(ST_CLK_B_ACTIVE, 1'b1, 16, "clk_b selected");
+    core_on_b = 1'b1;
+    core_wait(20);
+    monitor_idle();
+    core_rst_n = 1'b1;
+    stream_tready_low = 1'b0;
+    ahb::wait_status(ST_CORE_RESET, 1'b0, 16, "core reset released");
+
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(run_value(0));
+    wait_halves_ready();
+    start_playback(0, 1'b1);
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    stop_playback();
+    ahb::expect_value(REG_STATUS, (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CLK_B_ACTIVE),
+               (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CLK_B_ACTIVE));
+  endtask
