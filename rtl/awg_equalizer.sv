@@ -1,0 +1,184 @@
+// Inverse-sinc and group-delay FIR across the four lanes, with the converter output registers.
+module awg_equalizer #(
+  parameter int EQ_TAPS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  sample_valid,     // E14
+  input  logic [4*14-1:0]       samples,
+  input  logic [EQ_TAPS*16-1:0] coefficients,     // active set, read at E15
+
+  output logic                  dac_valid,        // E18
+  output logic [55:0]           dac_data
+);
+
+  localparam int HISTORY = EQ_TAPS - 1;
+
+  // SAMPLE WINDOW
+  // window[HISTORY + k] is lane k of the arriving group, lower entries are the samples before it.
+  logic signed [13:0] history [HISTORY];
+  logic signed [13:0] window [HISTORY + 4];
+  logic signed [15:0] tap [EQ_TAPS];
+
+  always_comb begin
+    for (int index = 0; index < HISTORY; index++) begin
+      window[index] = history[index];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      window[HISTORY + lane] = signed'(samples[14*lane +: 14]);
+    end
+    for (int index = 0; index < EQ_TAPS; index++) begin
+      tap[index] = signed'(coefficients[16*index +: 16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < HISTORY; index++) begin
+      history[index] <= window[index + 4];
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Each product h * s is summed as 14 rows, one a sample bit. A row keeps 16 bits with its sign
+  // bit inverted, and the rows' offsets are gathered in one constant row with the rounding term.
+  // The sign bit of the sample weighs -2^13, so its row holds ~h and a separate row adds the one.
+  localparam int SUM_WIDTH = 30 + $clog2(EQ_TAPS);
+  localparam int PRODUCT_ROWS = 15 * EQ_TAPS + 1;
+  localparam int SAVED_ROWS = (EQ_TAPS <= 4) ? 6 : 9;
+  localparam longint ROW_WEIGHT = (longint'(1) << 29) - (longint'(1) << 15);
+  localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = SUM_WIDTH'((longint'(1) << 13) - EQ_TAPS * ROW_WEIGHT);
+
+  logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] product_rows [4];
+  logic [SAVED_ROWS-1:0][SUM_WIDTH-1:0]   saved_rows [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < EQ_TAPS; index++) begin
+        for (int bit_index = 0; bit_index < 13; bit_index++) begin
+          if (window[HISTORY + lane - index][bit_index]) begin
+            product_rows[lane][15*index + bit_index] = SUM_WIDTH'({~tap[index][15], tap[index][14:0]}) << bit_index;
+          end else begin
+            product_rows[lane][15*index + bit_index] = SUM_WIDTH'(1 << 15) << bit_index;
+          end
+        end
+        if (window[HISTORY + lane - index][13]) begin
+          product_rows[lane][15*index + 13] = SUM_WIDTH'({tap[index][15], ~tap[index][14:0]}) << 13;
+          product_rows[lane][15*index + 14] = SUM_WIDTH'(1 << 13);
+        end else begin
+          product_rows[lane][15*index + 13] = SUM_WIDTH'(1 << 15) << 13;
+          product_rows[lane][15*index + 14] = '0;
+        end
+      end
+      product_rows[lane][PRODUCT_ROWS-1] = ROW_OFFSET;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_product
+    awg_carry_save #(
+      .WIDTH   (SUM_WIDTH),
+      .ROWS_IN (PRODUCT_ROWS),
+      .ROWS_OUT(SAVED_ROWS)
+    ) u_reduce (
+      .rows_in (product_rows[lane]),
+      .rows_out(saved_rows[lane])
+    );
+  end
+
+  // E15
+  logic                                 valid_e15;
+  logic [SAVED_ROWS-1:0][SUM_WIDTH-1:0] saved_rows_e15 [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_e15 <= 1'b0;
+    end else begin
+      valid_e15 <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    saved_rows_e15 <= saved_rows;
+  end
+
+  // ROUNDED SUMS
+  logic [1:0][SUM_WIDTH-1:0] final_rows [4];
+  logic [SUM_WIDTH-1:0]      tap_sum [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sum
+    awg_carry_save #(
+      .WIDTH   (SUM_WIDTH),
+      .ROWS_IN (SAVED_ROWS),
+      .ROWS_OUT(2)
+    ) u_reduce (
+      .rows_in (saved_rows_e15[lane]),
+      .rows_out(final_rows[lane])
+    );
+
+    awg_prefix_adder #(
+      .WIDTH(SUM_WIDTH)
+    ) u_adder (
+      .a  (final_rows[lane][0]),
+      .b  (final_rows[lane][1]),
+      .sum(tap_sum[lane])
+    );
+  end
+
+  // E16
+  logic                         valid_e16;
+  logic signed [SUM_WIDTH-15:0] rounded_e16 [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_e16 <= 1'b0;
+    end else begin
+      valid_e16 <= valid_e15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      rounded_e16[lane] <= tap_sum[lane][SUM_WIDTH-1:14];
+    end
+  end
+
+  // E17 SATURATION
+  logic        valid_e17;
+  logic [55:0] data_e17;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_e17 <= 1'b0;
+    end else begin
+      valid_e17 <= valid_e16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!valid_e16) begin
+        data_e17[14*lane +: 14] <= 14'h0000;
+      end else if (rounded_e16[lane] > 8191) begin
+        data_e17[14*lane +: 14] <= 14'h1fff;
+      end else if (rounded_e16[lane] < -8192) begin
+        data_e17[14*lane +: 14] <= 14'h2000;
+      end else begin
+        data_e17[14*lane +: 14] <= rounded_e16[lane][13:0];
+      end
+    end
+  end
+
+  // E18 OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dac_valid <= 1'b0;
+    end else begin
+      dac_valid <= valid_e17;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dac_data <= data_e17;
+  end
+
+endmodule
