@@ -72,7 +72,6 @@ module awg_sine_lane
   logic               valid_e10;
   logic               sign_e10;
   logic [9:0]         x_e10;
-  logic [13:0]        x_squared_e10;     // (x * x) >> 6
   logic [16:0]        c0_e10;
   logic [13:0]        c1_e10;
   logic signed [10:0] c2_e10;
@@ -88,50 +87,40 @@ module awg_sine_lane
   always_ff @(posedge clk) begin
     sign_e10 <= phase_e9[15];
     x_e10 <= folded[9:0];
-    x_squared_e10 <= 14'((20'(folded[9:0]) * 20'(folded[9:0])) >> 6);
     c0_e10 <= sine_c0(segment);
     c1_e10 <= sine_c1(segment);
     c2_e10 <= sine_c2(segment);
   end
 
-  // PARABOLA ROWS
-  // C1 * x takes one unsigned row a bit of x. C2 * xsq takes one row a bit of xsq, with the sign
-  // bit of C2 inverted and the offsets gathered in the constant row with the rounding term 2^17.
-  localparam int TERM_ROWS = 26;
-  localparam longint ROW_WEIGHT = (longint'(1) << 24) - (longint'(1) << 10);
-  localparam logic [33:0] ROW_OFFSET = 34'((longint'(1) << 17) - ROW_WEIGHT);
-
-  logic [TERM_ROWS-1:0][33:0] term_rows;
-  logic [3:0][33:0]           saved_rows;
+  // LINEAR ROWS
+  // C1 * x << 4 takes one row a bit of x, beside C0 << 14 and the rounding term 2^17. Their sum
+  // stays below 2^32, so the 32-bit rows never drop a carry.
+  logic [11:0][31:0] linear_rows;
+  logic [2:0][31:0]  linear_saved;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 10; bit_index++) begin
-      term_rows[bit_index] = x_e10[bit_index] ? 34'(c1_e10) << (bit_index + 4) : 34'h0;
+      linear_rows[bit_index] = x_e10[bit_index] ? 32'(c1_e10) << (bit_index + 4) : 32'h0;
     end
-    for (int bit_index = 0; bit_index < 14; bit_index++) begin
-      if (x_squared_e10[bit_index]) begin
-        term_rows[10 + bit_index] = 34'({~c2_e10[10], c2_e10[9:0]}) << bit_index;
-      end else begin
-        term_rows[10 + bit_index] = 34'(1 << 10) << bit_index;
-      end
-    end
-    term_rows[24] = 34'(c0_e10) << 14;
-    term_rows[25] = ROW_OFFSET;
+    linear_rows[10] = 32'(c0_e10) << 14;
+    linear_rows[11] = 32'h0002_0000;
   end
 
   awg_carry_save #(
-    .WIDTH   (34),
-    .ROWS_IN (TERM_ROWS),
-    .ROWS_OUT(4)
-  ) u_reduce (
-    .rows_in (term_rows),
-    .rows_out(saved_rows)
+    .WIDTH   (32),
+    .ROWS_IN (12),
+    .ROWS_OUT(3)
+  ) u_linear_reduce (
+    .rows_in (linear_rows),
+    .rows_out(linear_saved)
   );
 
   // E11
-  logic             valid_e11;
-  logic             sign_e11;
-  logic [3:0][33:0] saved_rows_e11;
+  logic               valid_e11;
+  logic               sign_e11;
+  logic [13:0]        x_squared_e11;     // (x * x) >> 6
+  logic signed [10:0] c2_e11;
+  logic [2:0][31:0]   linear_e11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,36 +132,47 @@ module awg_sine_lane
 
   always_ff @(posedge clk) begin
     sign_e11 <= sign_e10;
-    saved_rows_e11 <= saved_rows;
+    x_squared_e11 <= 14'((20'(x_e10) * 20'(x_e10)) >> 6);
+    c2_e11 <= c2_e10;
+    linear_e11 <= linear_saved;
   end
 
-  // PARABOLA SUM
-  logic [1:0][33:0] final_rows;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0]      parabola;            // bits [17:0] only carry into the magnitude
-  /* verilator lint_on UNUSEDSIGNAL */
+  // QUADRATIC ROWS
+  // C2 * xsq takes one row a bit of xsq, with the sign bit of C2 inverted. The offsets of those
+  // rows are gathered in one constant row.
+  localparam longint ROW_WEIGHT = (longint'(1) << 24) - (longint'(1) << 10);
+  localparam logic [33:0] ROW_OFFSET = 34'(-ROW_WEIGHT);
+
+  logic [17:0][33:0] parabola_rows;
+  logic [2:0][33:0]  parabola_saved;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+      if (x_squared_e11[bit_index]) begin
+        parabola_rows[bit_index] = 34'({~c2_e11[10], c2_e11[9:0]}) << bit_index;
+      end else begin
+        parabola_rows[bit_index] = 34'(1 << 10) << bit_index;
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      parabola_rows[14 + index] = 34'(linear_e11[index]);
+    end
+    parabola_rows[17] = ROW_OFFSET;
+  end
 
   awg_carry_save #(
     .WIDTH   (34),
-    .ROWS_IN (4),
-    .ROWS_OUT(2)
-  ) u_final_reduce (
-    .rows_in (saved_rows_e11),
-    .rows_out(final_rows)
-  );
-
-  awg_prefix_adder #(
-    .WIDTH(34)
-  ) u_adder (
-    .a  (final_rows[0]),
-    .b  (final_rows[1]),
-    .sum(parabola)
+    .ROWS_IN (18),
+    .ROWS_OUT(3)
+  ) u_parabola_reduce (
+    .rows_in (parabola_rows),
+    .rows_out(parabola_saved)
   );
 
   // E12
-  logic               valid_e12;
-  logic               sign_e12;
-  logic signed [15:0] magnitude_wide_e12;
+  logic             valid_e12;
+  logic             sign_e12;
+  logic [2:0][33:0] parabola_e12;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,8 +184,34 @@ module awg_sine_lane
 
   always_ff @(posedge clk) begin
     sign_e12 <= sign_e11;
-    magnitude_wide_e12 <= parabola[33:18];
+    parabola_e12 <= parabola_saved;
   end
+
+  // PARABOLA SUM
+  logic [1:0][33:0]   final_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]        parabola;          // bits [17:0] only carry into the magnitude
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [15:0] magnitude_wide;
+
+  awg_carry_save #(
+    .WIDTH   (34),
+    .ROWS_IN (3),
+    .ROWS_OUT(2)
+  ) u_final_reduce (
+    .rows_in (parabola_e12),
+    .rows_out(final_rows)
+  );
+
+  awg_prefix_adder #(
+    .WIDTH(34)
+  ) u_adder (
+    .a  (final_rows[0]),
+    .b  (final_rows[1]),
+    .sum(parabola)
+  );
+
+  assign magnitude_wide = parabola[33:18];
 
   // E13 CLAMP
   logic        valid_e13;
@@ -202,12 +228,12 @@ module awg_sine_lane
 
   always_ff @(posedge clk) begin
     sign_e13 <= sign_e12;
-    if (magnitude_wide_e12 < 0) begin
+    if (magnitude_wide < 0) begin
       magnitude_e13 <= 13'd0;
-    end else if (magnitude_wide_e12 > 8191) begin
+    end else if (magnitude_wide > 8191) begin
       magnitude_e13 <= 13'd8191;
     end else begin
-      magnitude_e13 <= magnitude_wide_e12[12:0];
+      magnitude_e13 <= magnitude_wide[12:0];
     end
   end
 
