@@ -1,6 +1,5 @@
 # PROJECT CHECKS BEYOND SIGN-OFF
-# Scan shift, reset unknowns, SLVT share, core clock tree and outline, on the
-# final design by default. Any path can be given on the command line, as in
+# The final design is checked unless other paths are given, as in
 # make own-checks OWN_STAGE=7_eco.
 
 OWN_DIR := $(BUILD)/ownchecks

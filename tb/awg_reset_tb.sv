@@ -100,7 +100,7 @@ module awg_reset_tb;
           unknown_samples++;
           unknown_count[index]++;
           if (unknown_count[index] == 1) begin
-            $display("unknown: %s = %b at %0t ps", output_name(index), observed[index], $time);
+            $display("unknown: %s = %0b at %0t ps", output_name(index), observed[index], $time);
           end
         end
       end
