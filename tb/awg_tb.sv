@@ -57,9 +57,9 @@ module awg_tb;
   logic        clk_a = 1'b0;
   logic        clk_b = 1'b0;
   logic        scan_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic        hclk = 1'b0;
-  logic        hresetn = 1'b0;
+  logic        hresetn = 1'b1;
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
   logic [1:0]  htrans = 2'b00;
@@ -71,7 +71,7 @@ module awg_tb;
   logic [31:0] hrdata;
   logic        hresp;
   logic        s_clk = 1'b0;
-  logic        s_aresetn = 1'b0;
+  logic        s_aresetn = 1'b1;
   logic [63:0] s_axis_tdata = '0;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tready;
@@ -173,35 +173,36 @@ module awg_tb;
   bit  clk_a_on = 1'b1;
   bit  clk_b_on = 1'b1;
 
+  // Each clock starts at its own random phase.
   initial begin
     void'($value$plusargs("period_ns=%f", clk_a_period));
-    #0.131;
+    #(0.001 * $urandom_range(1000));
     forever begin
-      #(clk_a_period / 2.0) clk_a = ~clk_a;
       if (!clk_a && !clk_a_on) wait (clk_a_on);
+      #(clk_a_period / 2.0) clk_a = ~clk_a;
     end
   end
 
   initial begin
-    #0.377;
+    #(0.001 * $urandom_range(1000));
     forever begin
-      #(clk_b_period / 2.0) clk_b = ~clk_b;
       if (!clk_b && !clk_b_on) wait (clk_b_on);
+      #(clk_b_period / 2.0) clk_b = ~clk_b;
     end
   end
 
   initial begin
-    #0.29;
+    #(0.001 * $urandom_range(2000));
     forever #1.0 s_clk = ~s_clk;
   end
 
   initial begin
-    #1.63;
+    #(0.001 * $urandom_range(4000));
     forever #2.0 hclk = ~hclk;
   end
 
   initial begin
-    #0.9;
+    #(0.001 * $urandom_range(5000));
     forever #2.5 scan_clk = ~scan_clk;
   end
 

@@ -9,11 +9,14 @@
   endtask
 
   // POWER-UP
-  // The init (hresetn and core_rst_n together) is released first on hclk, which
-  // starts core_clk, and core_rst_n follows once the core has seen reset edges.
+  // The resets fall after time 0, so that flops with an asynchronous reset see
+  // an edge even where their clock never runs. The init (hresetn and core_rst_n
+  // together) is released first on hclk, which starts core_clk, and core_rst_n
+  // follows once the core has seen reset edges.
   task automatic power_up(input bit clk_a_dead);
     clk_a_on = !clk_a_dead;
     core_on_b = 1'b0;
+    #0.05;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     s_aresetn = 1'b0;
@@ -70,6 +73,43 @@
       ahb::expect_value(REG_EQ0 + 12'(4 * t), t < taps ? set_word(set, SET_EQ0 + t) : 32'h0, 32'h0000_FFFF);
       ahb::expect_value(REG_EQ1 + 12'(4 * t), t < taps ? set_word(set, SET_EQ1 + t) : 32'h0, 32'h0000_FFFF);
     end
+  endtask
+
+  // After hresetn the staging registers hold their reset values, or the set of
+  // a request that was still up when the reset ended.
+  task automatic staging_check(input int set, input bit may_hold_set);
+    logic [31:0] data;
+    bit is_reset;
+    bit is_set;
+    int taps;
+    is_reset = 1'b1;
+    is_set = 1'b1;
+    taps = int'(param(P_EQ_TAPS));
+    for (int index = 0; index < 5 + 2 * taps; index++) begin
+      logic [11:0] addr;
+      int slot;
+      logic [31:0] reset_value;
+      logic [31:0] mask;
+      if (index < 5) begin
+        addr = REG_MOD + 12'(4 * index);
+        slot = index;
+        reset_value = 32'h0;
+      end else if (index < 5 + taps) begin
+        addr = REG_EQ0 + 12'(4 * (index - 5));
+        slot = SET_EQ0 + index - 5;
+        reset_value = index == 5 ? 32'h4000 : 32'h0;
+      end else begin
+        addr = REG_EQ1 + 12'(4 * (index - 5 - taps));
+        slot = SET_EQ1 + index - 5 - taps;
+        reset_value = index == 5 + taps ? 32'h4000 : 32'h0;
+      end
+      mask = (index == 2 || index == 4 || index >= 5) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+      ahb::read(addr, data);
+      if (data !== reset_value) is_reset = 1'b0;
+      if ((data & mask) !== (set_word(set, slot) & mask)) is_set = 1'b0;
+    end
+    if (!is_reset && !(may_hold_set && is_set))
+      fail($sformatf("staging after hresetn is neither reset%s", may_hold_set ? " nor the applied set" : ""));
   endtask
 
   task automatic apply_settings();
@@ -179,4 +219,36 @@
     stream_tready_low = 1'b0;
     ahb::wait_status(ST_CORE_RESET, 1'b0, 8, "core reset released");
     ahb::expect_value(REG_STATUS, 32'h1, 32'h7 | (32'h3 << ST_HALF0_READY));
+  endtask
+
+  // REGISTER MAP CHECKS
+  task automatic register_sweep();
+    bit error;
+    logic [31:0] data;
+
+    ahb::write(REG_MOD, 32'hFFFF_FFFF);
+    ahb::expect_value(REG_MOD, 32'h0001_1F01, 32'hFFFF_FFFF);
+    ahb::write(REG_FTW_HI, 32'hABCD_1234);
+    ahb::expect_value(REG_FTW_HI, 32'h0000_1234, 32'hFFFF_FFFF);
+    ahb::write(REG_PHASE_HI, 32'h8765_4321);
+    ahb::expect_value(REG_PHASE_HI, 32'h0000_4321, 32'hFFFF_FFFF);
+    ahb::write(REG_EQ0, 32'hFFFF_8001);
+    ahb::expect_value(REG_EQ0, 32'h0000_8001, 32'hFFFF_FFFF);
+
+    // only aligned word accesses are legal
+    ahb::transfer(1'b1, REG_MOD, 32'h0, 3'b001, 1'b0, data, error);
+    if (!error) fail("halfword write answered OKAY");
+    ahb::transfer(1'b1, REG_MOD + 12'h2, 32'h0, 3'b010, 1'b0, data, error);
+    if (!error) fail("misaligned write answered OKAY");
+    ahb::transfer(1'b0, REG_FTW_HI, 32'h0, 3'b000, 1'b0, data, error);
+    if (!error) fail("byte read answered OKAY");
+    ahb::expect_value(REG_MOD, 32'h0001_1F01, 32'hFFFF_FFFF);
+
+    // unmapped addresses read 0 and ignore writes
+    ahb::write(12'h030, 32'hDEAD_BEEF);
+    ahb::expect_value(12'h030, 32'h0, 32'hFFFF_FFFF);
+    ahb::expect_value(12'h200, 32'h0, 32'hFFFF_FFFF);
+    ahb::expect_value(REG_APPLY, 32'h0, 32'hFFFF_FFFF);
+    ahb::expect_value(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
+    ahb::expect_value(REG_STATUS, 32'h1, 32'hFFFF_F1CF);
   endtask

@@ -3,6 +3,7 @@
   localparam int MON_IDLE   = 1;
   localparam int MON_START  = 2;
   localparam int MON_STREAM = 3;
+  localparam int MON_RESTART = 4;         // idle until a start that the bench did not time
 
   int     mon_mode = MON_OFF;
   longint mon_read_edge = 0;      // edge at which the first sample is read
@@ -16,6 +17,8 @@
   bit     mon_a_clamp = 1'b0;     // repeat the last group of A
   bit     mon_stop_ok = 1'b0;     // the output may fall idle
   int     mon_stop_group = -1;
+  longint mon_stop_edge = 0;      // first idle edge after the stream
+  longint mon_start_edge = 0;     // edge that registered the dac_sync of a restart
 
   // switch to stream B at the first group that differs from A
   bit     mon_switch_ok = 1'b0;
@@ -54,6 +57,7 @@
 
   task automatic stream_stopped();
     mon_stop_group = mon_group;
+    mon_stop_edge = core_edge;
     mon_mode = MON_IDLE;
   endtask
 
@@ -152,6 +156,14 @@
           mon_mode = MON_OFF;
         end
       end
+      MON_RESTART: begin
+        if (!group_idle(valid, data)) begin
+          mon_start_edge = core_edge - LATENCY - 2;
+          mon_mode = MON_STREAM;
+          mon_group = 0;
+          check_group(valid, data);
+        end
+      end
       MON_STREAM: check_group(valid, data);
       default: ;
     endcase
@@ -197,6 +209,12 @@
     mon_trans_width = width;
     mon_switch_group = -1;
     mon_switch_ok = 1'b1;
+  endtask
+
+  // Expect section from a start at a dac_sync that the run leaves open.
+  task automatic monitor_restart(input int section);
+    monitor_start(section, 0, 1'b0);
+    mon_mode = MON_RESTART;
   endtask
 
   task automatic monitor_idle();

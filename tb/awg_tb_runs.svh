@@ -167,6 +167,71 @@
     start_playback(0, 1'b0);
     monitor_wait_group(run_value(2), 4 * run_value(2));
     stop_playback();
+
+    rearm_in_drain();
+  endtask
+
+  // RUN = 1 follows RUN = 0 back to back, while dac_sync pulses every third
+  // edge. No pulse may start playback before the drain ends, and pulses while
+  // playing change nothing.
+  longint pulse_edges [0:255];
+  int     pulse_count = 0;
+  bit     pulses_on = 1'b0;
+
+  task automatic rearm_in_drain();
+    bit error;
+    logic [31:0] data;
+    longint drain_end;
+    longint armed_edge;
+    int first;
+    int last;
+    bit found;
+
+    start_playback(0, 1'b0);
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    pulse_count = 0;
+    pulses_on = 1'b1;
+    fork
+      while (pulses_on && pulse_count < 256) begin
+        core_wait(1);
+        dac_sync = 1'b1;
+        pulse_edges[pulse_count] = core_edge + 1;
+        pulse_count++;
+        core_wait(1);
+        dac_sync = 1'b0;
+        core_wait(1);
+      end
+    join_none
+
+    mon_stop_ok = 1'b1;
+    write_ctrl(1'b0);
+    ahb::transfer(1'b1, REG_CTRL, {30'h0, sync_apply, 1'b1}, 3'b010, 1'b1, data, error);
+    if (error) fail("RUN = 1 during the drain answered ERROR");
+    armed_edge = core_edge;
+    monitor_restart(0);
+    while (mon_mode != MON_STREAM && core_edge < armed_edge + 200) @(core_rise);
+    pulses_on = 1'b0;
+    mon_stop_ok = 1'b0;
+
+    // The drain ends 20 cycles after the last read, one edge after the first
+    // idle group. The core takes RUN = 1 at some edge before the write
+    // completes, so the start is the first dac_sync after the drain ends or
+    // after the engine is armed, whichever is later.
+    drain_end = mon_stop_edge + 1;
+    first = 0;
+    while (first < pulse_count && pulse_edges[first] < drain_end) first++;
+    last = first;
+    while (last < pulse_count && pulse_edges[last] < armed_edge) last++;
+    found = 1'b0;
+    for (int index = first; index <= last && index < pulse_count; index++)
+      if (pulse_edges[index] == mon_start_edge) found = 1'b1;
+    if (mon_mode != MON_STREAM) fail("no start after RUN was written 1 right after RUN = 0");
+    else if (!found)
+      fail($sformatf("restart at edge %0d, expected a dac_sync from edge %0d (drain end) to %0d (RUN written)",
+                     mon_start_edge, drain_end, armed_edge));
+    $display("restart: RUN = 1 completed on the bus %0d edges after the drain ended", armed_edge - drain_end);
+    monitor_wait_group(run_value(1), 4 * run_value(1));
+    stop_playback();
   endtask
 
   // SEGMENTS
@@ -272,6 +337,8 @@
     ahb::expect_value(REG_TABLE + 12'h8, run_value(9), 32'hFFFF_FFFF);
     ahb::read(REG_FTW_LO, data);
     if (data !== set_word(1, SET_FTW_LO)) fail("staging write during the time-out was taken");
+
+    register_sweep();
   endtask
 
   // CORE RESET
@@ -426,6 +493,9 @@
         active = target;
         applied++;
       end
+      ahb::wait_status(ST_CORE_BUSY, 1'b0, 16, "request done after hresetn");
+      staging_check(target, mon_switch_group >= 0);
+      ahb::write(REG_STATUS, 32'h3 << ST_LATE_DONE);
       $display("ahb_reset: trial %0d, hresetn %0.2f ns after the address phase: %s", trial, delay,
                mon_switch_group >= 0 ? "whole set applied" : "nothing applied");
     end
