@@ -12,7 +12,7 @@ BENCH_KIT_MODELS := $(BUILD)/kitsim/asap7_cells.v
 BENCH_BIN := $(BENCH_DIR)/obj/awg_tb
 BENCH_CASES := $(foreach run,$(BENCH_RUNS),$(addprefix tests/cases/$(run),.params.hex .stream.hex .expect.hex))
 
-.PHONY: bench bench-one bench-build bench-cases
+.PHONY: bench bench-one bench-build bench-cases bench-cases-check
 
 bench-build: $(BENCH_BIN)
 
@@ -33,6 +33,9 @@ $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_SRAMS) $(BENCH_KIT_MODELS) m
 
 bench-cases: ## regenerate the testbench case files from the reference model
 	$(PYTHON) tests/cases/gen_cases.py
+
+bench-cases-check: ## fail if the committed case files differ from what the model gives now
+	$(PYTHON) tests/cases/gen_cases.py --check
 
 # A run passes when its last line, before Verilator's own closing report, is
 # BENCH PASS and it printed no failure.

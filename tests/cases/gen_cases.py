@@ -151,16 +151,28 @@ class Case:
             self.params[P_RUN + self.run_values] = value
             self.run_values += 1
 
-    def write(self):
+    def files(self):
         self.params[P_STREAM_WORDS] = len(self.stream)
         if len(self.stream) > 16384 or len(self.expect) > 65536:
             raise ValueError(f"{self.name}: case too large")
         params = [self.params.get(slot, 0) for slot in range(1024)]
-        (CASES / f"{self.name}.params.hex").write_text(HEADER + "".join(f"{value:08x}\n" for value in params))
-        (CASES / f"{self.name}.stream.hex").write_text(
-            HEADER + "".join(f"{(int(last) << 64) | word:017x}\n" for word, last in self.stream))
-        (CASES / f"{self.name}.expect.hex").write_text(HEADER + "".join(f"{group:014x}\n" for group in self.expect))
-        print(f"{self.name}: {len(self.stream)} stream words, {len(self.expect)} expected groups")
+        return {
+            f"{self.name}.params.hex": HEADER + "".join(f"{value:08x}\n" for value in params),
+            f"{self.name}.stream.hex": HEADER + "".join(f"{(int(last) << 64) | word:017x}\n" for word, last in self.stream),
+            f"{self.name}.expect.hex": HEADER + "".join(f"{group:014x}\n" for group in self.expect),
+        }
+
+    def write(self, check):
+        stale = []
+        for name, text in self.files().items():
+            path = CASES / name
+            if not check:
+                path.write_text(text)
+            elif not path.exists() or path.read_text() != text:
+                stale.append(name)
+        print(f"{self.name}: {len(self.stream)} stream words, {len(self.expect)} expected groups"
+              + (f", stale: {' '.join(stale)}" if stale else ""))
+        return not stale
 
 
 def groups(outputs, first, count):
@@ -577,13 +589,17 @@ def main():
     parser = argparse.ArgumentParser(description="write the testbench case files")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--eq-taps", type=int, default=None, help="EQ_TAPS of the design (default: from awg_top)")
+    parser.add_argument("--check", action="store_true", help="compare with the committed files and write nothing")
     args = parser.parse_args()
     eq_taps = args.eq_taps or design_eq_taps()
+    current = True
     for name in args.runs or RUNS:
         if name not in RUNS:
             raise SystemExit(f"gen_cases: unknown run {name}")
         rng = random.Random(f"{name}-{eq_taps}")
-        RUNS[name](eq_taps, rng).write()
+        current &= RUNS[name](eq_taps, rng).write(args.check)
+    if not current:
+        raise SystemExit("gen_cases: case files differ from the model; run make bench-cases")
 
 
 if __name__ == "__main__":
