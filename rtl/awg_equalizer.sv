@@ -101,11 +101,15 @@ module awg_equalizer #(
     saved_rows_e15 <= saved_rows;
   end
 
-  // ROUNDED SUMS
-  logic [1:0][SUM_WIDTH-1:0] final_rows [4];
-  logic [SUM_WIDTH-1:0]      tap_sum [4];
+  // FINAL ROWS
+  // E16 keeps the two rows above bit 14 and the carry out of the bits below it, which is all the
+  // rounded sum needs. The add itself is left to E17, beside the saturation.
+  localparam int UPPER_WIDTH = SUM_WIDTH - 14;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_sum
+  logic [1:0][SUM_WIDTH-1:0] final_rows [4];
+  logic                      low_carry [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_final
     awg_carry_save #(
       .WIDTH   (SUM_WIDTH),
       .ROWS_IN (SAVED_ROWS),
@@ -115,18 +119,13 @@ module awg_equalizer #(
       .rows_out(final_rows[lane])
     );
 
-    awg_prefix_adder #(
-      .WIDTH(SUM_WIDTH)
-    ) u_adder (
-      .a  (final_rows[lane][0]),
-      .b  (final_rows[lane][1]),
-      .sum(tap_sum[lane])
-    );
+    assign low_carry[lane] = 1'((15'(final_rows[lane][0][13:0]) + 15'(final_rows[lane][1][13:0])) >> 14);
   end
 
   // E16
-  logic                         valid_e16;
-  logic signed [SUM_WIDTH-15:0] rounded_e16 [4];
+  logic                   valid_e16;
+  logic [UPPER_WIDTH-1:0] upper_e16 [4][2];
+  logic                   carry_e16 [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,11 +137,21 @@ module awg_equalizer #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      rounded_e16[lane] <= tap_sum[lane][SUM_WIDTH-1:14];
+      upper_e16[lane][0] <= final_rows[lane][0][SUM_WIDTH-1:14];
+      upper_e16[lane][1] <= final_rows[lane][1][SUM_WIDTH-1:14];
+      carry_e16[lane] <= low_carry[lane];
     end
   end
 
-  // E17 SATURATION
+  // E17 ROUNDED SUM AND SATURATION
+  logic signed [UPPER_WIDTH-1:0] rounded [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      rounded[lane] = upper_e16[lane][0] + upper_e16[lane][1] + UPPER_WIDTH'(carry_e16[lane]);
+    end
+  end
+
   logic        valid_e17;
   logic [55:0] data_e17;
 
@@ -158,12 +167,12 @@ module awg_equalizer #(
     for (int lane = 0; lane < 4; lane++) begin
       if (!valid_e16) begin
         data_e17[14*lane +: 14] <= 14'h0000;
-      end else if (rounded_e16[lane] > 8191) begin
+      end else if (rounded[lane] > 8191) begin
         data_e17[14*lane +: 14] <= 14'h1fff;
-      end else if (rounded_e16[lane] < -8192) begin
+      end else if (rounded[lane] < -8192) begin
         data_e17[14*lane +: 14] <= 14'h2000;
       end else begin
-        data_e17[14*lane +: 14] <= rounded_e16[lane][13:0];
+        data_e17[14*lane +: 14] <= rounded[lane][13:0];
       end
     end
   end
