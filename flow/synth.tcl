@@ -1,0 +1,87 @@
+yosys -import
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set out_dir $::env(FLOW_DIR)
+
+# LIBRARIES
+# Every flavour is read as a black box, because the RTL instantiates SLVT
+# clock cells and the RVT clock gate by name.
+foreach vt {L R SL} {
+  set tag [string map {L LVT R RVT SL SLVT} $vt]
+  read_liberty -lib -overwrite $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty -lib -overwrite [glob $lib_dir/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib.gz]
+  }
+}
+read_liberty -lib -overwrite $lib_dir/fakeram_256x64.lib
+read_liberty -lib -overwrite $lib_dir/fakeram7_256x32.lib
+
+set all_libs {}
+foreach tag {LVT RVT SLVT} {
+  foreach file [glob $lib_dir/asap7sc7p5t_*_${tag}_SS_nldm_2*.lib*] {
+    lappend all_libs -liberty $file
+  }
+}
+lappend all_libs -liberty $lib_dir/fakeram_256x64.lib -liberty $lib_dir/fakeram7_256x32.lib
+
+set logic_libs {}
+foreach vt $::env(LOGIC_VT) {
+  set tag [string map {L LVT R RVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend logic_libs -liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib.gz] 0]
+  }
+}
+set flop_tag [string map {L LVT R RVT SL SLVT} $::env(FLOP_VT)]
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_${flop_tag}_SS_nldm_220123.lib
+
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $pattern
+}
+
+# ELABORATION
+read_slang -D SYNTHESIS --top awg_top -G EQ_TAPS=$::env(EQ_TAPS) {*}$::env(SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top awg_top
+
+# REGISTER NAMES
+# The output wire of each register is marked, so that opt_clean keeps its
+# name over the names of the ports it drives, and every flop is named after
+# its own register.
+yosys proc
+setattr -set awg_register 1 t:$*dff* %co:+\[Q\] w:* %i
+
+# GENERIC SYNTHESIS
+# Kogge-Stone carry lookahead in place of the kit's full-adder cells, which
+# are slow at SS. ABC is left out here and run once below with the kit.
+synth -flatten -top awg_top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+opt -purge
+
+# FLOP NAMES
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# FLIP-FLOPS
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt
+setundef -zero
+
+# LOGIC
+set constraints $out_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$::env(FLOP_VT)"
+puts $handle "set_load 3.898"
+close $handle
+abc -script $::env(ABC_SCRIPT) {*}$logic_libs {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS)
+
+# NETLIST CLEAN-UP
+splitnets
+opt_clean -purge
+hilomap -hicell TIEHIx1_ASAP7_75t_$::env(FLOP_VT) H -locell TIELOx1_ASAP7_75t_$::env(FLOP_VT) L
+insbuf -buf BUFx2_ASAP7_75t_$::env(FLOP_VT) A Y
+check -assert -mapped
+
+# REPORTS
+tee -o $out_dir/synth_stat.txt stat {*}$all_libs
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

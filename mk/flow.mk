@@ -1,0 +1,77 @@
+# PHYSICAL DESIGN FLOW
+
+include flow/config.mk
+
+export FLOW_DIR := $(BUILD)/flow
+export FLOW_HOME PLATFORM_DIR THREADS
+
+# The RTL file list comes from the rtl-files target, or from design.json
+# where that target is missing. The guard keeps the inner make from asking
+# again.
+ifeq ($(origin SYNTH_FILES),undefined)
+SYNTH_FILES := $(shell SYNTH_FILES=listing MAKEFLAGS= $(MAKE) -s --no-print-directory rtl-files 2>/dev/null || \
+  $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+export SYNTH_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+PLACED_ODB ?= $(FLOW_DIR)/scan_stitch.odb
+
+.PHONY: synth floorplan place flow-gpl early check-floorplan flow-image
+
+synth: $(FLOW_DIR)/synth.v ## synthesis with Yosys and the cell count
+floorplan: $(FLOW_DIR)/pdn.odb ## outline, macros, scan flops, pins and power grid
+flow-gpl: $(FLOW_DIR)/scan_stitch.odb ## the flow through global placement and chain stitching, as CI runs it
+place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png ## the flow through detailed placement
+
+# STAGE SETTINGS
+# Each stage depends on a file that holds its own settings and is rewritten
+# only when they change, so that an edit of flow/config.mk restarts the flow
+# at the first stage that reads it.
+SETTINGS_synth := EQ_TAPS LOGIC_VT FLOP_VT SYNTH_PERIOD_PS DONT_USE_CELLS ABC_SCRIPT SYNTH_FILES
+SETTINGS_floorplan := CORE_WIDTH CORE_HEIGHT CORE_MARGIN UTILIZATION_PCT
+SETTINGS_macros := MACRO_CHANNEL MACRO_HALO_X MACRO_HALO_Y TAP_DISTANCE ROW_MIN_WIDTH FLOP_VT
+SETTINGS_scan_swap :=
+SETTINGS_pins := PIN_SIDES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_HALO_Y
+SETTINGS_pdn := GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_M7_WIDTH
+SETTINGS_gpl := PLACE_DENSITY SIGNAL_TOP_LAYER DONT_USE_CELLS
+SETTINGS_scan_stitch := SCAN_CHAINS
+SETTINGS_place := REPAIR_TIMING SIGNAL_TOP_LAYER DONT_USE_CELLS
+
+$(FLOW_DIR)/%.settings: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@echo '$(foreach name,$(SETTINGS_$*),$(name)=$($(name)))' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+.SECONDARY:
+
+# STAGES
+$(FLOW_DIR)/synth.v: flow/synth.tcl $(FLOW_DIR)/synth.settings $(SYNTH_FILES)
+	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(FLOW_DIR)/synth_stat.txt | tail -2
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/macros.odb: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/macros.odb
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/scan_swap.odb
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pins.odb
+$(FLOW_DIR)/gpl.odb: $(FLOW_DIR)/pdn.odb $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/gpl.odb
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan_stitch.odb $(wildcard constraints/*.sdc)
+
+$(FLOW_DIR)/%.odb: flow/%.tcl flow/common.tcl $(FLOW_DIR)/%.settings
+	$(OPENROAD) -log $(FLOW_DIR)/$*.log flow/$*.tcl > /dev/null || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
+	@grep -E "^(floorplan|scan|pins):|^(wns|tns|worst slack)" $(FLOW_DIR)/$*.log || true
+
+# LAYOUT PICTURE
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null
+
+# CHECKS ON THE PLACED DESIGN
+early: $(PLACED_ODB) ## signoff's early run on the placed database
+	signoff run signoff/awg.toml --early $(PLACED_ODB)
+
+check-floorplan: $(PLACED_ODB) ## the placed design and the flow's settings against the floorplan and scan targets
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_ODB) flow/config.mk
