@@ -17,6 +17,7 @@
     rate_edges = 0;
     rate_samples = 0;
     rate_on = 1'b1;
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
 
     stop_group = run_value(1);
     monitor_wait_group(stop_group / 2, 2 * stop_group);
@@ -24,6 +25,7 @@
     ahb::expect_value(REG_TABLE, param(P_TABLE), 32'hFFFF_FFFF);
     monitor_wait_group(stop_group, 2 * stop_group);
     rate_on = 1'b0;
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
     rate = real'(rate_samples) / real'(rate_edges);
     $display("FIGURE samples_per_cycle %0.4f", rate);
     if (rate_edges < 2 * BLOCK) fail("sustained window too short");
