@@ -177,7 +177,7 @@
     if (core_on_b) monitor_edge();
   end
 
-  // Expect expect section A from the start that dac_sync gives at edge start_edge.
+  // Expect the section from the start that the dac_sync registered at sync_edge gives.
   task automatic monitor_start(input int section, input longint sync_edge, input bit measure);
     mon_read_edge = sync_edge + 2;
     mon_measure = measure;

@@ -81,8 +81,8 @@
 
   // SYNCHRONIZED APPLY
   // Each hop is staged and applied with SYNC_APPLY set at its own time, and
-  // dac_sync is registered at a scheduled edge; the expected data changes at
-  // exactly the stage edges that follow.
+  // dac_sync is registered at a scheduled edge. The expected data changes at
+  // exactly the stage edges that follow it.
   task automatic run_sync_apply();
     int hops;
     int slot;
@@ -144,7 +144,7 @@
 
   // RESTART
   // Both halves hold the same block, so a start plays the same samples whichever
-  // half it takes; the second start follows a run stopped mid-segment.
+  // half it takes. The second start follows a run stopped mid-segment.
   task automatic run_restart();
     power_up(1'b0);
     stage_settings(0, 1'b1);
@@ -237,7 +237,7 @@
   endtask
 
   // SEGMENTS
-  // dac_sync before any half is ready gives a zero-feed start; the half is then
+  // dac_sync before any half is ready gives a zero-feed start. The half is then
   // played from entry 0, replayed once with an underflow, and left for the next.
   task automatic run_segments();
     int visit;
@@ -305,7 +305,7 @@
     monitor_wait_group(run_value(3) + run_value(4) + 4, 4 * run_value(4));
     if (mon_switch_group < 0) fail("the FTW apply never reached the port");
 
-    // rewrite entry 1 while it is prefetched: either entry may play
+    // entry 1 rewritten while it is prefetched, so either entry may play
     collision_group = run_value(6);
     monitor_wait_group(collision_group, 4 * collision_group);
     mon_either = 1'b1;
