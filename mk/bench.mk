@@ -4,7 +4,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS ?= 3
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 0.888889
-BENCH_RUNS := workload f2_stream pm sync_apply restart segments mode_apply core_reset stream_reset ahb_reset dead_clock
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_SOURCES := tb/awg_tb.sv $(wildcard tb/awg_tb_*.svh)
 BENCH_SRAMS := $(BENCH_DIR)/fakeram_256x64.v $(BENCH_DIR)/fakeram7_256x32.v
@@ -39,7 +39,8 @@ bench-cases-check: ## fail if the committed case files differ from what the mode
 
 # A run passes when its last line, before Verilator's own closing report, is
 # BENCH PASS and it printed no failure.
-bench: $(BENCH_BIN) ## run every testbench run; fails on any failure
+bench: $(BENCH_BIN) ## run every testbench run of design.json; fails on any failure
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in design.json"; exit 1; }
 	@for file in $(BENCH_CASES); do test -f $$file || { echo "bench: missing $$file"; exit 1; }; done
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
