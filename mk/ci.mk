@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step must pass; the last line counts them in the form that CI reads.
 
-CI_STEPS := tables-check model-check mux-bench signoff-function flow-gpl early check-floorplan
+CI_STEPS := tables-check model-check bench-cases-check mux-bench signoff-function flow-gpl early check-floorplan
 
 .PHONY: ci signoff-function
 ci:
@@ -16,4 +16,8 @@ ci:
 signoff-function:
 	signoff run signoff/awg.toml --only $(SIGNOFF_FUNCTION_CHECKS)
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+.PHONY: tables-check
+tables-check:
+	$(MAKE) --no-print-directory tables CHECK=1
