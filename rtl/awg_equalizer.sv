@@ -39,14 +39,17 @@ module awg_equalizer #(
     end
   end
 
-  // PARTIAL PRODUCTS
-  // Each product h * s is summed as 14 rows, one a sample bit. A row keeps 16 bits with its sign
-  // bit inverted, and the rows' offsets are gathered in one constant row with the rounding term.
-  // The sign bit of the sample weighs -2^13, so its row holds ~h and a separate row adds the one.
+  // BOOTH ROWS
+  // Each product h * s takes one row for each radix-4 digit of the sample: 0, h or 2h, inverted
+  // when the digit is negative. The one that completes the negation goes into the free low bits
+  // of the next row, and for the top digit into a row of its own. Each row keeps 17 bits with its
+  // sign bit inverted, and the rows' offsets are gathered in one constant row with the rounding
+  // term. The single-bit rows come last, so they meet each other in the first adders.
   localparam int SUM_WIDTH = 30 + $clog2(EQ_TAPS);
-  localparam int PRODUCT_ROWS = 15 * EQ_TAPS + 1;
-  localparam int SAVED_ROWS = (EQ_TAPS <= 4) ? 6 : 9;
-  localparam longint ROW_WEIGHT = (longint'(1) << 29) - (longint'(1) << 15);
+  localparam int DIGITS = 7;
+  localparam int PRODUCT_ROWS = (DIGITS + 1) * EQ_TAPS + 1;
+  localparam int SAVED_ROWS = (EQ_TAPS <= 5) ? 6 : 7;
+  localparam longint ROW_WEIGHT = (longint'(1) << 16) * (((longint'(1) << (2 * DIGITS)) - 1) / 3);
   localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = SUM_WIDTH'((longint'(1) << 13) - EQ_TAPS * ROW_WEIGHT);
 
   logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] product_rows [4];
@@ -55,20 +58,31 @@ module awg_equalizer #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int index = 0; index < EQ_TAPS; index++) begin
-        for (int bit_index = 0; bit_index < 13; bit_index++) begin
-          if (window[HISTORY + lane - index][bit_index]) begin
-            product_rows[lane][15*index + bit_index] = SUM_WIDTH'({~tap[index][15], tap[index][14:0]}) << bit_index;
-          end else begin
-            product_rows[lane][15*index + bit_index] = SUM_WIDTH'(1 << 15) << bit_index;
+        logic [14:0] digit_bits;
+        logic        negative;
+        logic        previous_negative;
+
+        digit_bits = {window[HISTORY + lane - index], 1'b0};
+        previous_negative = 1'b0;
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          logic        one;
+          logic        two;
+          logic [16:0] multiple;
+          logic [16:0] row_bits;
+
+          one = digit_bits[2*digit+1] ^ digit_bits[2*digit];
+          two = (digit_bits[2*digit+2] & ~digit_bits[2*digit+1] & ~digit_bits[2*digit])
+              | (~digit_bits[2*digit+2] & digit_bits[2*digit+1] & digit_bits[2*digit]);
+          negative = digit_bits[2*digit+2];
+          multiple = one ? {tap[index][15], tap[index]} : (two ? {tap[index], 1'b0} : 17'h00000);
+          row_bits = multiple ^ {17{negative}};
+          product_rows[lane][DIGITS*index + digit] = SUM_WIDTH'({~row_bits[16], row_bits[15:0]}) << (2 * digit);
+          if (digit > 0) begin
+            product_rows[lane][DIGITS*index + digit][2*digit-2] = previous_negative;
           end
+          previous_negative = negative;
         end
-        if (window[HISTORY + lane - index][13]) begin
-          product_rows[lane][15*index + 13] = SUM_WIDTH'({tap[index][15], ~tap[index][14:0]}) << 13;
-          product_rows[lane][15*index + 14] = SUM_WIDTH'(1 << 13);
-        end else begin
-          product_rows[lane][15*index + 13] = SUM_WIDTH'(1 << 15) << 13;
-          product_rows[lane][15*index + 14] = '0;
-        end
+        product_rows[lane][DIGITS*EQ_TAPS + index] = SUM_WIDTH'(negative) << (2 * DIGITS - 2);
       end
       product_rows[lane][PRODUCT_ROWS-1] = ROW_OFFSET;
     end

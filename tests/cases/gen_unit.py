@@ -152,8 +152,9 @@ def case_pm(rng, eq_taps):
 def case_equalizer(rng, eq_taps):
     # Large coefficients drive the equalizer into saturation, with both sets and zero-feed groups
     slots = random_samples(rng, 250) + [0] * 20 + random_samples(rng, 100) + [None] * 24
+    extremes = (-32768, 32767) + random_taps(rng, eq_taps - 2, True)
     start = Settings(ftw=0x2345_6789_ABCD, fm_shift=16, dither=True,
-                     eq0=random_taps(rng, eq_taps, True), eq1=random_taps(rng, eq_taps, True))
+                     eq0=random_taps(rng, eq_taps, True), eq1=extremes)
     timeline = [
         (-10, start),
         (120, replace(start, select=1)),
