@@ -7,7 +7,9 @@ from the requirements and the plan. Each row below is a fault they showed with a
 the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 21 are
 cases found later, which had the same treatment and are built into the specification.
 
-A run marked planned is not written yet. Flow results are recorded in runs/.
+Testbench runs are those of ``make bench``, which all pass on the RTL as built, and the clock mux
+bench is ``make mux-bench``. Flow runs are recorded in runs/. Where a row names a flow run that
+runs/ does not hold yet, the row is not covered until that run is made.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +27,15 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - serious
      - PM samples are unwrapped before the interpolator (shortest signed 16-bit step, summed in
        26 bits), and the result is used modulo one turn.
-     - planned: pm
+     - pm (steps of 24576 and -24576 both ways, every group against the model)
    * - 2
      - Each engine takes its FTW through its own AHB write and handshake, at least 9 core cycles
        apart. After a 100 MHz hop in F1 every cycle of offset leaves 32 degrees of lasting phase
        error between the channels.
      - moderate
      - With ``CTRL.SYNC_APPLY`` set, an apply takes effect at the next ``dac_sync``.
-     - planned: sync_apply
+     - sync_apply (each hop active at S + 2 of its own ``dac_sync``, whatever the time of
+       its AHB write)
    * - 3
      - Loading the phase at the first read leaves 7 older samples in the interpolator and prefix
        stages. With FM samples of 16000 and FM_SHIFT 24, a channel that last stopped
@@ -40,21 +43,22 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - moderate
      - Invalid groups carry zeros, so the histories are clear at a start, and a start waits for
        the drain to end. The load acts when the first group reaches the loop (see row 17).
-     - planned: restart
+     - restart (a start after a run stopped mid-segment matches a fresh start, and a
+       ``dac_sync`` during the drain starts nothing)
    * - 4
      - Lane phases formed as P + s_k in the next stage add s_k of one group to P of the next,
        so every sample is ahead by s_3.
      - minor
      - Lanes 0 to 2 add beside the loop from the same P, and lane 3 takes the loop's sum. The
        latency drops to 18 cycles and the PM delay follows it.
-     - planned: workload, with FM active and a non-zero FM step, against the model
+     - workload (FM_SHIFT 26 and a non-zero FTW, every group against the model)
    * - 5
      - A segment starting at 4090, played as 16 samples, reaches offset 4105. As {half, offset}
        the read lands in the other half while the fill writes it, which breaks the single-port
        rule.
      - minor
      - Offsets wrap modulo 4,096 within the half.
-     - planned: segments
+     - segments (an entry at offset 4090, played as 16 samples)
    * - 6
      - A mode apply while playing can only wait, because playback never drains by itself. AHB
        answers ERROR after 64 hclk cycles and the request stays pending, so every later core
@@ -65,8 +69,9 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
        effect unless the core is idle, and the core checks again. A timed-out request stays up
        until its acknowledge, other core accesses answer ERROR at once meanwhile, and
        ``LATE_DONE`` or ``LATE_REFUSED`` records the outcome.
-     - planned: mode_apply (MODE write while playing, then an FTW apply and a table read),
-       dead_clock (table access with core_clk stopped)
+     - mode_apply (MODE write while playing, then an FTW apply and a table read, then a table
+       write with core_clk stopped that times out and completes with ``LATE_DONE``). No run
+       covers ``LATE_REFUSED`` or a refusal by the core itself.
    * - 7
      - With 300 words of a block in the fill half and 16 in the FIFO, core_rst_n alone clears
        both while the fabric goes on at word 316. That word becomes word 0 of the next half, and
@@ -74,15 +79,16 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - serious
      - The stream carries ``s_axis_tlast`` on the last word of every 1,024-word block, and after
        any reset the fill discards words up to and including the next ``tlast``.
-     - planned: core_reset, stream_reset (each alone in mid-block, checking the samples played
-       afterwards)
+     - core_reset, stream_reset (each alone in mid-block, with the samples played afterwards
+       checked)
    * - 8
      - A start a fixed time after ``dac_sync`` either plays the stale content of half 0 or, if
        half 0 is being filled, reads and writes banks 0 to 3 in the same cycle.
      - serious
      - The sequencer reads only a half marked ready. With none it feeds zero samples at the same
        latency and counts an underflow.
-     - planned: segments (``dac_sync`` 1 us after reset, before any half is ready)
+     - segments (``dac_sync`` before any half is ready, zero feed, underflow count, then half 0
+       from entry 0)
    * - 9
      - Clearing enable_b asynchronously while clk_b is high cuts a phase below 444 ps at every
        F2 core reset. Using the interlocked path instead hangs when PLL B has stopped.
@@ -97,7 +103,8 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - moderate
      - A raised request stays up through hresetn until its acknowledge, and the staging
        registers clear only while no request is up, so the core applies the whole set or none.
-     - planned: ahb_reset (hresetn swept across the capture window of an apply)
+     - ahb_reset (hresetn at 12 points across an immediate apply, both outcomes seen, never a
+       mixed set)
    * - 11
      - At SS the pin, a three-gate mux and the trunk take 115 to 179 ps and an ideal tree to
        8,000 sinks 205 to 309 ps. That is 487 ps in RVT, 380 ps in LVT and 320 ps only in SLVT,
@@ -105,8 +112,7 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - serious
      - 120 ps for pin, mux and trunk and 200 ps for the tree. The mux ends in one AND-OR gate,
        and the mux and every clock buffer are SLVT (under 1,000 cells, inside the 28% cap).
-     - planned: clock tree run, insertion by segment (pin to mux, mux to trunk end, tree) in F1
-       and F2
+     - clock tree run, insertion by segment in F1 and F2. Not made yet.
    * - 12
      - The SRAM input hold check is launch + clock-to-output + path >= SRAM clock + 50 + 8 ps.
        An SRAM clock 80 ps later than the flops fails by 37 ps at SS and needs about 58 ps of
@@ -114,7 +120,8 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - serious
      - The SRAM clock pins are placed 35 to 60 ps ahead of the flops, inside the 80 ps skew
        limit. The stage that drives the SRAM inputs has the room to pay for it.
-     - planned: post-tree hold report at FF on the SRAM inputs, with the count of hold buffers
+     - post-tree hold report at FF on the SRAM inputs, with the count of hold buffers. Not made
+       yet.
    * - 13
      - A max delay of the destination period gives the core-to-s_clk read pointer 2.0 ns, more
        than two pointer steps. Bits routed 1.9 and 0.1 ns apart let s_clk capture 00010 while the
@@ -123,30 +130,31 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - moderate
      - Gray pointer bits are bounded by the smaller of the two periods and held data by the
        destination period.
-     - planned: the constraints' crossing bounds, shown with the crossings check
+     - sign-off crossings check against the constraints' bounds. Not made yet.
    * - 14
      - 650 ps of logic a stage with RVT scan flops leaves 35 ps for skew and clock OCV.
      - minor
      - 600 ps of logic a stage, with LVT flops on the longest stages and at the converter
        outputs.
-     - planned: placed timing at SS, worst path of each stage
+     - placed timing at SS, worst path of each stage. Not made yet.
    * - 15
      - The targets hold at SS, where 3% is 18.9 mV and each SRAM draws 6.35 mA, but the drop was
        judged at the typical corner.
      - minor
      - The specification's limits judge IR drop at SS.
-     - planned: sign-off IR check
+     - sign-off IR check. Not made yet.
    * - 16
      - The north row with its halo and the 8.36 um table macro reaches x = 97.2 um, across the
        clock pins at the north centre.
      - minor
      - The table macro moves to the south edge, east of the south row.
-     - planned: floorplan check script (macro places, pin sides)
+     - ``make check-floorplan`` on the placed design (macro places, pin sides). No placement
+       run is recorded yet.
    * - 17
      - The phase load fired one cycle late, so a restart put out four samples at the old phase.
      - moderate
      - P holds PHASE while no valid group reaches the loop, so the first group sees P = PHASE.
-     - planned: restart
+     - restart, and every run, since each start is checked from its first group
    * - 18
      - A synchronized apply that waited on AHB for ``dac_sync`` either timed out or captured
        staging that was no longer held.
@@ -154,14 +162,17 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - The core captures the set into a pending copy, acknowledges at once and activates it at
        ``dac_sync``. ``STATUS.APPLY_PENDING`` shows it, a second apply replaces it, and
        core_rst_n clears it.
-     - planned: sync_apply
+     - sync_apply (the apply completes within 8 wait states, staging writes after it do not
+       reach the pending set, and a second apply replaces the first). No run covers core_rst_n
+       with a set pending.
    * - 19
      - The select register ran on the dead clock, so the block could not switch away from a dead
        PLL.
      - serious
      - The select is held in hclk, is reset only by the init (both resets), and can be written
        under core_rst_n while the selected clock is reported stopped.
-     - planned: dead_clock. Clock mux bench (stopped clocks).
+     - dead_clock (clk_a never runs, direct MODE write under core_rst_n, then F2 playback),
+       clock mux bench (stopped clocks)
    * - 20
      - In scan mode the functional clocks could reach core_clk through the mux, depending on the
        state of the mux flops.
@@ -174,4 +185,5 @@ A run marked planned is not written yet. Flow results are recorded in runs/.
      - moderate
      - Playback continues through hresetn alone. The run state is held in core_clk,
        ``CTRL.RUN`` reads it back, and every write of RUN reaches the core.
-     - planned: ahb_reset
+     - ahb_reset (the output is checked through every hresetn, and ``CTRL.RUN`` reads 1 in an
+       access in the first cycle after it)
