@@ -220,9 +220,9 @@ F2 (specification, Pipeline and latency, and Run control).
 ``dac_sync`` is used in two ways. An armed engine starts at the first registered ``dac_sync``
 once any drain has ended, and a pending apply becomes active two edges after the first
 registered ``dac_sync`` that is at least two edges after its capture. Outside these two cases the
-input is ignored. It must be a single-cycle pulse. A level held high would activate each
-channel's pending apply at its own first eligible cycle, and the channels would no longer hop
-together.
+input is ignored, and a pulse during a drain starts nothing. It must be a single-cycle pulse.
+With the input held high, a synchronized apply captured at C becomes active at C + 4, so each
+channel would hop at its own time.
 
 Stream port
 ===========
@@ -231,8 +231,8 @@ The port is an AXI4-Stream slave with ``tdata``, ``tvalid``, ``tready`` and ``tl
 is taken at an s_clk edge with ``tvalid`` and ``tready`` both high. Words go through a 16-word
 FIFO into the fill controller (specification, Stream framing and fill).
 
-* ``s_axis_tready`` is high when the FIFO has room and neither s_aresetn nor core_rst_n holds
-  either side of the FIFO in reset.
+* ``s_axis_tready`` is high when the FIFO has room and its write side is out of reset. Both
+  s_aresetn and core_rst_n hold the write side in reset.
 * ``s_axis_tready`` falls when the FIFO fills, which happens when no half is free to fill.
 * The stream is framed in blocks of 1,024 words with ``tlast`` on word 1,023. After any reset
   that clears the fill side, words are discarded up to and including the next ``tlast``, so a
@@ -276,19 +276,25 @@ crossing whose payload is held. Only one is in flight at a time.
      - one access to the segment table macro
 
 A core access answers OKAY when the core acknowledges it, or ERROR when the core refuses it (a
-MODE write that finds the core busy). If no acknowledge has arrived within 64
-hclk cycles it answers ERROR, so a stopped core clock cannot hang the bus. The request then stays
-up until its acknowledge arrives, and meanwhile:
+MODE write that finds the core busy). The register file waits for the acknowledge for 64 wait
+states. If none has arrived by then, it gives the two-cycle ERROR, so a stopped core clock cannot
+hang the bus. The request then stays up until its acknowledge arrives, and meanwhile:
 
 * ``STATUS.CORE_BUSY`` is 1,
 * every core access answers ERROR after one wait state, with no effect,
-* every write to a staging register answers ERROR, with no effect, because the held payload must
-  not change,
+* every write to a staging register answers ERROR with no wait state and no effect, because the
+  held payload must not change,
 * every other access is served normally.
 
 When the late acknowledge arrives, ``CORE_BUSY`` clears and ``STATUS.LATE_DONE`` is set if the
-access took effect, or ``STATUS.LATE_REFUSED`` if the core refused it. A core_rst_n while the
-request is outstanding drops it on both sides and sets neither bit.
+access took effect, or ``STATUS.LATE_REFUSED`` if the core refused it. A late access takes its
+full effect, so a late MODE write that the core accepts changes the select at that point.
+
+While core_rst_n is asserted, as the register file sees it through its synchronizer, a core
+access answers ERROR with no effect after four wait states. The wait lets an access that meets
+the end of the reset go ahead once the synchronized reset clears. A request that is up when
+core_rst_n asserts is dropped on both sides. Its access, if still on the bus, answers ERROR, and
+neither sticky bit is set.
 
 Registers
 =========
@@ -433,7 +439,8 @@ STATUS
      - CORE_RESET
      - core_rst_n is asserted, as seen in hclk
 
-Bits 0 to 5 come from core_clk through synchronizers and read 0 while core_rst_n is asserted.
+Bits 0 to 5 come from core_clk through synchronizers and, like CTRL, read 0 while core_rst_n is
+asserted.
 Bits 9 to 11 are reset only by the init. A late completion that sets bit 6 or 7 in the same cycle
 as a W1C write to it leaves the bit set.
 
@@ -445,23 +452,28 @@ clock mux and picks the equalizer set. It is reset only by the init (hresetn and
 asserted together). A read returns the select, and ``STATUS.CLK_B_ACTIVE`` shows the branch that
 is actually on.
 
+The register file refuses a MODE write itself when ``STATUS.IDLE`` reads 0, and the core checks
+again when it takes the request, because IDLE reaches hclk through a synchronizer and may be
+stale. The first matching row applies.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 54
 
    * - MODE write when
      - Outcome
+   * - core_rst_n is asserted and the selected clock is reported stopped
+     - the select is written directly in hclk, OKAY after one wait state
+   * - ``STATUS.IDLE`` reads 0 (armed, playing, draining, or core_rst_n asserted or just
+       released)
+     - ERROR after one wait state, no change
    * - the core is idle and its clock runs
      - core access, OKAY, the select changes when the acknowledge arrives
-   * - the core is armed, playing or draining
-     - ERROR with no change, refused in hclk or by the core
-   * - core_rst_n is asserted and the selected clock is reported stopped
-     - the select is written directly in hclk, OKAY
-   * - core_rst_n is asserted and the selected clock runs
-     - ERROR with no change
+   * - ``STATUS.IDLE`` read 1, but the core is busy when it takes the request
+     - ERROR, no change
    * - the selected clock has stopped and core_rst_n is not asserted
-     - ERROR with no change, at once if the core was last seen busy, otherwise after the time-out
-       (see `Core accesses`_)
+     - ERROR after the time-out, no change (see `Core accesses`_). If the clock runs again, the
+       core checks the request then and the select changes if it accepts.
 
 Writing the current value follows the same rules.
 
@@ -482,8 +494,8 @@ specification (Resets) says what each one clears.
    * - core_rst_n
      - ``dac_valid`` and ``dac_data`` are 0 from the first core edge. ``dac_sync`` is ignored.
      - ``s_axis_tready`` is low.
-     - Local accesses are served. Core accesses answer ERROR with no effect, after a few wait
-       states. STATUS reads CORE_RESET = 1.
+     - Local accesses are served. Core accesses answer ERROR with no effect (see `Core
+       accesses`_). STATUS reads CORE_RESET = 1.
    * - s_aresetn
      - Playback goes on.
      - ``s_axis_tready`` is low. The half being filled is dropped.
@@ -491,18 +503,20 @@ specification (Resets) says what each one clears.
    * - hresetn
      - Playback goes on with the active settings.
      - Unaffected.
-     - No transfer is taken and ``hreadyout`` is low. The staging registers, sticky bits and
-       time-out state clear. A core access in flight is dropped on the bus, and its request
-       completes in the core (see `Requests that meet`_).
+     - No transfer is taken and ``hreadyout`` is low. The sticky bits and time-out state clear,
+       and the staging registers clear once no request is up. A core access in flight is dropped
+       on the bus, and a request it has raised completes in the core (see `Requests that
+       meet`_).
 
 An access in the first cycle after a reset ends is served as follows.
 
-* After core_rst_n: a core access completes normally. The register file waits up to four hclk
-  cycles for its synchronized view of the reset to clear before it refuses an access, so an
-  access just after the release is not refused by the synchronizer delay. Its wait states are
-  longer than usual.
-* After hresetn: ``hreadyout`` stays low until the register file has left reset, three hclk
-  cycles after hresetn rises. The first transfer waits for it and is then served normally.
+* After core_rst_n: a core access completes normally, with more wait states than usual, because
+  the register file waits up to four wait states for its synchronized view of the reset to
+  clear. A MODE write is the exception. It is refused while ``STATUS.IDLE`` still reads 0, which
+  lasts about four hclk cycles after the release, so firmware waits for IDLE first.
+* After hresetn: ``hreadyout`` stays low for two hclk cycles after hresetn rises, while the
+  synchronizer releases the register file, and rises at the third hclk edge. The first transfer
+  waits for it and is then served normally.
 * After s_aresetn or core_rst_n: ``s_axis_tready`` rises once both sides of the FIFO have left
   reset. A word offered earlier waits. The first words are discarded up to and including the next
   ``tlast``.
@@ -520,10 +534,10 @@ is free, either outcome is correct and a testbench must accept both.
    * - Requests
      - Outcome
    * - TABLE write and the sequencer's prefetch of the same entry
-     - The prefetch has priority on the table macro, and the AHB access waits at most one cycle.
-       A write to the entry that was already prefetched makes the sequencer fetch it again. The
-       old or the new entry is played (order free). The entry playing now is not changed until
-       its next pass.
+     - The prefetch has priority on the table macro, and the AHB access waits at most one core
+       cycle (two if it is raised in the cycle of the previous grant). A write to the entry that
+       was already prefetched makes the sequencer fetch it again. The old or the new entry is
+       played (order free). The entry playing now is not changed until its next pass.
    * - TABLE read or write and any prefetch
      - The access takes the next free cycle of the macro.
    * - apply while playing
@@ -540,16 +554,16 @@ is free, either outcome is correct and a testbench must accept both.
        two core cycles later.
    * - immediate apply while one is pending
      - The staged set becomes active at C + 2 and the pending set is discarded, so the apply
-       written last wins. APPLY_PENDING clears.
+       written last wins. APPLY_PENDING clears at C.
    * - core_rst_n with an apply pending
      - The pending set is cleared and the active settings return to their reset values.
    * - hresetn with an apply pending, or with an apply in flight
-     - A pending set is kept and activates as usual. An apply whose request is up completes in
-       the core with the whole staged set, because the staging registers clear only while
-       hresetn is asserted and no request is up. If the request is still up when hresetn ends,
-       CORE_BUSY is 1 until it completes and LATE_DONE is then set, and the staging registers
-       keep the set that the request applied. If it completes during hresetn, no sticky bit is
-       set.
+     - A pending set is kept and activates as usual. An apply whose transfer had not yet raised
+       its request is dropped with no effect. An apply whose request is up completes in the
+       core with the whole staged set, because the staging registers do not clear while a
+       request is up. If the request is still up when hresetn ends, CORE_BUSY reads 1 until the
+       acknowledge and LATE_DONE is then set. If it completes during hresetn, no sticky bit is
+       set. Either way the staging registers clear once the request has dropped.
    * - RUN = 1 written while draining
      - The engine is armed at once. A ``dac_sync`` registered before the drain ends is ignored,
        and the first one after it starts playback.
