@@ -267,10 +267,14 @@ For phase k = 0..3 and tap j = 0..7, with history entries before the start equal
     acc_k = sum_j c[k][j] * sext_27(in[n-j])   mod 2^27
     y_k   = ((acc_k + 512) mod 2^27) >>> 10    bits [26:10], 17-bit signed
 
-The coefficients c[k][j] are integers that come from a 32-tap lowpass prototype for interpolation
-by four. Every phase sums to exactly 1,024, so the DC gain is one, and each coefficient has few
-nonzero signed digits so that it is built from shifts and adds. The values are written by
-``model/gen_tables.py`` and committed with it, in the model and in the RTL package.
+The coefficients are the polyphase parts c[k][j] = h[4j + k] of a fourth-band (Nyquist) lowpass
+prototype h. It is 31 taps long and symmetric about tap 15, and is stored as 32 taps with tap 31
+zero. Every fourth tap from the centre is zero, so phase 3 passes in[n-3] unchanged and needs no
+adder. The other taps are a constrained least-squares fit with the passband up to 1/16 of the
+output rate and the stopband from 3/16. Every phase sums to exactly 1,024, so the DC gain is one,
+and each coefficient has at most three nonzero signed digits, so that it is built from shifts and
+adds. The table generator (``make tables``) writes the values into the model and the RTL package,
+and its response figures are under `Verification`_.
 
 FM uses y_k as a 17-bit signed value. PM uses y_k[15:0] as a phase modulo one turn.
 
@@ -348,7 +352,8 @@ Lindeberg et al., A 1.5-V Direct Digital Synthesizer With Tunable Delta-Sigma Mo
      - round(a2 * 2^24)
 
 Rounding is half up. The tables are written by the same generator as the interpolator
-coefficients. S fits in 34 signed bits.
+coefficients. S fits in 34 signed bits. The model's self-check compares the lane output with
+8191 sin(2 pi (t + 0.5) / 65536) for every t (see `Verification`_).
 
 Equalizer
 ---------
@@ -504,7 +509,8 @@ table says what each reset does when it is asserted alone.
      - register file: staging, time-out state, sticky bits
      - Playback continues. The core keeps its active settings and its run state. A core request
        already raised stays up until its acknowledge, its payload is held until then, and the
-       core applies the whole set. The AHB transfer itself is dropped.
+       core applies the whole set. The AHB transfer itself is dropped, and the staging
+       registers clear once the request has dropped.
    * - both hresetn and core_rst_n (init)
      - all of the above, ``MODE.SELECT``, the mux enables
      - core_clk restarts on clk_a.
@@ -532,15 +538,16 @@ synchronizer. Every write of ``CTRL`` reaches the core, including a write of RUN
 * RUN written 1 while stopped arms the engine (``STATUS.ARMED``). A start needs RUN to go from 0
   to 1 or a write of 1 while stopped. A write of 1 while playing changes nothing.
 * ``dac_sync`` is registered at the port. Let S be the first core edge that registers
-  ``dac_sync`` = 1 while the engine is armed and the pipeline has drained. At S playback starts:
-  the first SRAM read address is captured at edge S + 2, and one sample is read in every cycle
-  after that. ``dac_valid`` rises at edge S + 20.
+  ``dac_sync`` = 1 while the engine is armed and the pipeline has drained. At S playback starts.
+  The sequencer registers the first read address at S + 1, the SRAM captures it at S + 2, and
+  one sample is read in every cycle after that. ``dac_valid`` rises at edge S + 20.
 * A ``dac_sync`` registered while the previous run still drains is ignored, so that every start
   finds the histories clear. An armed engine waits for the next one.
-* RUN written 0 while playing stops reads at once, with no read after the edge at which the core
-  takes the write. The pipeline drains. The last group, read at edge R, leaves the port at edge
-  R + 18 and ``dac_valid`` falls at R + 19. The drain ends 20 cycles after R, and
-  ``STATUS.IDLE`` rises when ``dac_valid`` has fallen. RUN written 0 while armed disarms.
+* RUN written 0 while playing stops reads at once. The last SRAM capture is at the edge R at
+  which the sequencer takes the write, and the pipeline then drains. The last group leaves the
+  port at edge R + 18 and ``dac_valid`` falls at R + 19. The sequencer stays busy until R + 20,
+  where the drain ends, and ``STATUS.IDLE`` rises after that. RUN written 0 while armed
+  disarms.
 * While playing, ``dac_sync`` only times synchronized applies.
 
 The output rate never drops while running. One sample is read or one zero is fed in every cycle,
@@ -549,8 +556,8 @@ and four output samples leave the port in every cycle.
 At the end of a pass of the half (the wrap after an entry with last set), the sequencer swaps to
 the other half if it is ready. The old half is then released (not ready, free to fill), and entry
 0 of the new half plays. The sequencer reads only a half that is marked ready and owns it until
-it swaps away. A stop keeps the half that was playing, and the next start plays it again from
-entry 0.
+it swaps away. It takes the halves strictly in the order 0, 1, 0, 1, which is the fill order. A
+stop keeps the half that was playing, and the next start plays it again from entry 0.
 
 Underflow
 =========
@@ -559,8 +566,9 @@ An underflow is counted when playback has no ready half to move to. The output n
 
 * At a start with no half ready, zero samples are fed at the normal timing. ``dac_valid`` still
   rises at S + 20 and the port carries the carrier alone. The sequencer waits for the half it
-  expects next (half 0 after a core reset). It loads entry 0 of that half at the edge after the
-  half is marked ready, and zero samples fill every cycle before, so the output has no gap.
+  expects next (half 0 after a core reset). If that half is marked ready at edge Y, the sequencer
+  registers the first address of its entry 0 at Y + 1 and the SRAM captures it at Y + 2. Zero
+  samples fill every cycle before, so the output has no gap.
 * At the wrap after a last entry with the other half not ready, the sequencer plays its own half
   again from entry 0.
 
@@ -630,10 +638,10 @@ copy, acknowledges at once (the AHB access completes with OKAY) and sets
 ``STATUS.APPLY_PENDING``. The set becomes active at A = S + 2, where S is the first edge at least
 two edges after the capture that registers ``dac_sync`` = 1. The two channels of the ASIC
 therefore hop on the same cycle, whatever the timing of their own AHB writes. A second apply
-while one is pending replaces the whole pending set, and S is counted from its capture. An
-immediate apply while a set is pending makes the staged set active at C + 2 and discards the
-pending one, so the apply written last wins. core_rst_n clears a pending set, and hresetn does
-not.
+while one is pending replaces the whole pending set, and S is counted from its capture.
+``STATUS.APPLY_PENDING`` is set at C + 2 and clears at S + 1. An immediate apply while a set is
+pending makes the staged set active at C + 2 and discards the pending one, so the apply written
+last wins. core_rst_n clears a pending set, and hresetn does not.
 
 Crossings
 =========
@@ -672,9 +680,57 @@ step apart can form a code that was never written. Each crossing has a ``set_max
 -ignore_clock_latency`` and a ``set_false_path -hold`` with a written reason, and a
 ``[[crossing]]`` entry in the sign-off configuration.
 
-Core accesses from AHB wait with ``hreadyout`` low for at most 64 hclk cycles and then answer
+Core accesses from AHB wait with ``hreadyout`` low for at most 64 wait states and then answer
 ERROR, so a stopped core clock cannot hang the bus. The register map and the rules for accesses
 that meet on one resource are in the interface specification.
+
+Verification
+============
+
+The reference model defines every output bit. The testbench compares every group at the
+converter port with case files written from the model, and checks the latency of every start.
+The clock mux has a bench of its own. All eleven testbench runs (``make bench``, seed 1) and the
+clock mux bench (``make mux-bench``) pass on the RTL as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 20
+
+   * - Item
+     - Limit
+     - Result
+     - Source
+   * - latency in F1
+     - 24 cycles, equal in F1 and F2
+     - 18 cycles
+     - workload run
+   * - latency in F2
+     - as above
+     - 18 cycles
+     - f2_stream run
+   * - sustained rate
+     - 4 samples per cycle
+     - 4.0000 over about 9,900 cycles
+     - workload run
+   * - shortest core_clk phase
+     - 444 ps
+     - 444.4 ps, 1,000 switches each way
+     - clock mux bench
+   * - sine lane error, every t
+     - 1 LSB (model check)
+     - 0.568 LSB worst, 0.290 LSB rms
+     - ``make model-check``
+   * - interpolator passband ripple to 1/16
+     - 0.1 dB (model check)
+     - 0.009 dB
+     - table generator
+   * - interpolator stopband from 3/16
+     - 50 dB (model check)
+     - 56.8 dB
+     - table generator
+
+The figures under `Sizes and margins`_ are derived from the kit's data and are not measured
+until the flow runs are recorded in runs/.
 
 Floorplan
 =========
