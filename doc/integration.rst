@@ -132,7 +132,7 @@ AHB
 The block decodes a 4 KB window (``haddr[11:0]``) and takes word accesses only. An access that
 needs the core can hold ``hreadyout`` low for 64 wait states (256 ns) and then end with the
 two-cycle ERROR if the core did not answer. The interconnect and the firmware's bus timeouts
-must allow for this. After hresetn, ``hreadyout`` stays low for two more hclk cycles.
+must allow for this.
 
 Power
 =====
