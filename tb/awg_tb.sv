@@ -191,14 +191,25 @@ module awg_tb;
     end
   end
 
+  // s_clk and hclk stop high, so that a bypass that still passed them in
+  // test mode would hold its root at 1.
+  bit s_clk_on = 1'b1;
+  bit hclk_on = 1'b1;
+
   initial begin
     #(0.001 * $urandom_range(2000));
-    forever #1.0 s_clk = ~s_clk;
+    forever begin
+      if (s_clk && !s_clk_on) wait (s_clk_on);
+      #1.0 s_clk = ~s_clk;
+    end
   end
 
   initial begin
     #(0.001 * $urandom_range(4000));
-    forever #2.0 hclk = ~hclk;
+    forever begin
+      if (hclk && !hclk_on) wait (hclk_on);
+      #2.0 hclk = ~hclk;
+    end
   end
 
   initial begin
@@ -206,22 +217,34 @@ module awg_tb;
     forever #2.5 scan_clk = ~scan_clk;
   end
 
-  // CORE CLOCK VIEW
+  // BENCH CLOCK VIEW
   // The bench follows the clock it has selected, since core_clk is the
-  // zero-delay output of the mux and rises with the selected source.
+  // zero-delay output of the mux and rises with the selected source. In test
+  // mode every domain of the bench follows scan_clk.
   bit     core_on_b = 1'b0;
+  bit     on_scan_clk = 1'b0;
   longint core_edge = 0;
   event   core_rise;
 
+  wire bus_clk = on_scan_clk ? scan_clk : hclk;
+  wire stream_clk = on_scan_clk ? scan_clk : s_clk;
+
   always @(posedge clk_a) begin
-    if (!core_on_b) begin
+    if (!core_on_b && !on_scan_clk) begin
       core_edge++;
       -> core_rise;
     end
   end
 
   always @(posedge clk_b) begin
-    if (core_on_b) begin
+    if (core_on_b && !on_scan_clk) begin
+      core_edge++;
+      -> core_rise;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (on_scan_clk) begin
       core_edge++;
       -> core_rise;
     end
@@ -238,12 +261,12 @@ module awg_tb;
   endtask
 
   task automatic hclk_wait(input int cycles);
-    repeat (cycles) @(posedge hclk);
+    repeat (cycles) @(posedge bus_clk);
     #(DRIVE);
   endtask
 
   task automatic s_clk_wait(input int cycles);
-    repeat (cycles) @(posedge s_clk);
+    repeat (cycles) @(posedge stream_clk);
     #(DRIVE);
   endtask
 

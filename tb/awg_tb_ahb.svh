@@ -124,14 +124,14 @@
     forever begin
       wait (ahb::pending);
       if (ahb::idle_cycles > 0) begin
-        repeat (ahb::idle_cycles) @(posedge hclk);
+        repeat (ahb::idle_cycles) @(posedge bus_clk);
         #(DRIVE);
         ahb::pending = 1'b0;
         continue;
       end
 
       if (!ahb::now) begin
-        @(posedge hclk);
+        @(posedge bus_clk);
         #(DRIVE);
       end
       hsel = 1'b1;
@@ -143,9 +143,9 @@
 
       // the address phase is taken at an edge with hready high
       forever begin
-        @(negedge hclk);
+        @(negedge bus_clk);
         ready = hreadyout;
-        @(posedge hclk);
+        @(posedge bus_clk);
         #(DRIVE);
         if (ready === 1'b1) break;
       end
@@ -158,7 +158,7 @@
       waits = 0;
       error_started = 1'b0;
       forever begin
-        @(negedge hclk);
+        @(negedge bus_clk);
         ready = hreadyout;
         response = hresp;
         ahb::read_data = hrdata;
@@ -169,7 +169,7 @@
         if (!ready && !response) waits++;
         if (waits > AHB_TIMEOUT + 1 && !ahb::aborted)
           fail($sformatf("AHB %h: %0d wait states, more than the time-out", ahb::address, waits));
-        @(posedge hclk);
+        @(posedge bus_clk);
         #(DRIVE);
         if (ready || ahb::aborted) break;
       end
@@ -187,7 +187,7 @@
   int ahb_reset_edges = 0;
   int ahb_release_edges = 0;
 
-  always @(posedge hclk) begin
+  always @(posedge bus_clk) begin
     if (!hresetn) begin
       ahb_reset_edges++;
       ahb_release_edges = 0;
@@ -197,7 +197,7 @@
     end
   end
 
-  always @(negedge hclk) begin
+  always @(negedge bus_clk) begin
     if (ahb_check && !hresetn && ahb_reset_edges > 0) begin
       if (hreadyout !== 1'b0 || hresp !== 1'b0)
         fail($sformatf("AHB in reset: hreadyout %b hresp %b", hreadyout, hresp));

@@ -191,7 +191,7 @@
     refused = 0;
     cycles = 0;
     while (refused < 32) begin
-      @(negedge s_clk);
+      @(negedge stream_clk);
       if (s_axis_tvalid && !s_axis_tready) refused++;
       else refused = 0;
       cycles++;

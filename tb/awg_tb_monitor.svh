@@ -170,11 +170,25 @@
   endtask
 
   always @(negedge clk_a) begin
-    if (!core_on_b) monitor_edge();
+    if (!core_on_b && !on_scan_clk) monitor_edge();
   end
 
   always @(negedge clk_b) begin
-    if (core_on_b) monitor_edge();
+    if (core_on_b && !on_scan_clk) monitor_edge();
+  end
+
+  always @(negedge scan_clk) begin
+    if (on_scan_clk) monitor_edge();
+  end
+
+  // In test mode the converter port may change only at a rising edge of scan_clk.
+  realtime scan_rise_time = 0.0;
+
+  always @(posedge scan_clk) scan_rise_time = $realtime;
+
+  always @(dac_valid or dac_data) begin
+    if (on_scan_clk && $realtime != scan_rise_time)
+      fail($sformatf("converter port changed %0.3f ns after the last scan_clk edge", $realtime - scan_rise_time));
   end
 
   // Expect the section from the start that the dac_sync registered at sync_edge gives.

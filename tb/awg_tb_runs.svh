@@ -170,7 +170,7 @@
     monitor_wait_group(run_value(2), 4 * run_value(2));
     stop_playback();
 
-    rearm_in_drain();
+    rearm_in_drain(run_value(1));
   endtask
 
   // RUN = 1 follows RUN = 0 back to back, while dac_sync pulses every third
@@ -180,7 +180,7 @@
   int     pulse_count = 0;
   bit     pulses_on = 1'b0;
 
-  task automatic rearm_in_drain();
+  task automatic rearm_in_drain(input int groups);
     bit error;
     logic [31:0] data;
     longint drain_end;
@@ -190,7 +190,7 @@
     bit found;
 
     start_playback(0, 1'b0);
-    monitor_wait_group(run_value(1), 4 * run_value(1));
+    monitor_wait_group(groups, 4 * groups);
     pulse_count = 0;
     pulses_on = 1'b1;
     fork
@@ -210,6 +210,11 @@
     ahb::transfer(1'b1, REG_CTRL, {30'h0, sync_apply, 1'b1}, 3'b010, 1'b1, data, error);
     if (error) fail("RUN = 1 during the drain answered ERROR");
     armed_edge = core_edge;
+
+    // On one clock the write completes before dac_valid falls, so the new
+    // start is looked for only once the old run has left the port.
+    while (mon_mode == MON_STREAM && core_edge < armed_edge + LATENCY + 4) @(core_rise);
+    if (mon_mode != MON_IDLE) fail("the port did not fall idle after RUN = 0");
     monitor_restart(0);
     while (mon_mode != MON_STREAM && core_edge < armed_edge + 200) @(core_rise);
     pulses_on = 1'b0;
@@ -231,8 +236,8 @@
     else if (!found)
       fail($sformatf("restart at edge %0d, expected a dac_sync from edge %0d (drain end) to %0d (RUN written)",
                      mon_start_edge, drain_end, armed_edge));
-    $display("restart: RUN = 1 completed on the bus %0d edges after the drain ended", armed_edge - drain_end);
-    monitor_wait_group(run_value(1), 4 * run_value(1));
+    $display("%s: RUN = 1 completed on the bus %0d edges after the drain ended", test_name, armed_edge - drain_end);
+    monitor_wait_group(groups, 4 * groups);
     stop_playback();
   endtask
 
@@ -334,6 +339,9 @@
     ahb::wait_status(ST_CORE_BUSY, 1'b0, 64, "late table write completed");
     ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE,
                (32'h3 << ST_LATE_DONE) | (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CORE_BUSY));
+    // each sticky bit clears only by its own write of 1
+    ahb::write(REG_STATUS, 32'h1 << ST_LATE_REFUSED);
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE, 32'h3 << ST_LATE_DONE);
     ahb::write(REG_STATUS, 32'h1 << ST_LATE_DONE);
     ahb::expect_value(REG_STATUS, 32'h0, 32'h3 << ST_LATE_DONE);
     ahb::expect_value(REG_TABLE + 12'h8, run_value(9), 32'hFFFF_FFFF);
@@ -357,7 +365,7 @@
     start_playback(0, 1'b1);
 
     // reset in the middle of block 1, while it fills half 1
-    while (stream_position < 1 + BLOCK + run_value(1)) @(posedge s_clk);
+    while (stream_position < 1 + BLOCK + run_value(1)) @(posedge stream_clk);
     hclk_wait(1);
     core_rst_n = 1'b0;
     monitor_off();
@@ -414,7 +422,7 @@
 
     // s_aresetn alone while block 2 fills half 0
     visit = run_value(1);
-    while (stream_position < 1 + 2 * BLOCK + run_value(2)) @(posedge s_clk);
+    while (stream_position < 1 + 2 * BLOCK + run_value(2)) @(posedge stream_clk);
     #(DRIVE);
     s_aresetn = 1'b0;
     s_clk_wait(1);
@@ -476,7 +484,7 @@
           ahb::transfer(1'b1, REG_APPLY, 32'h1, 3'b010, 1'b0, data, error);
         end
         begin
-          @(posedge hclk);
+          @(posedge bus_clk);
           #(DRIVE + delay);
           hresetn = 1'b0;
         end
@@ -509,7 +517,7 @@
   // DEAD PLL
   // clk_a never runs. Under core_rst_n the select moves to clk_b directly, the
   // mux completes the switch, and F2 playback works.
-  task automatic run_dead_clock();
+  task automatic dead_pll_power_up();
     power_up(1'b1);
     hclk_wait(40);
     ahb::expect_value(REG_STATUS, (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CORE_RESET),
@@ -522,10 +530,64 @@
     core_rst_n = 1'b1;
     stream_tready_low = 1'b0;
     ahb::wait_status(ST_CORE_RESET, 1'b0, 16, "core reset released");
+  endtask
+
+  // TEST MODE
+  // hclk and s_clk stop high and scan_clk drives every root through the
+  // bypasses and the final gate of the mux, with scan_en low.
+  task automatic enter_test_mode();
+    hclk_on = 1'b0;
+    s_clk_on = 1'b0;
+    #(8.0);
+    if (hclk !== 1'b1 || s_clk !== 1'b1) fail("hclk and s_clk did not stop high");
+    @(negedge scan_clk);
+    #(DRIVE);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    on_scan_clk = 1'b1;
+    hclk_wait(2);
+  endtask
+
+  // The resets are asserted while test_mode still holds every domain released,
+  // and take effect when it falls. The bench then powers up again.
+  task automatic leave_test_mode();
+    hclk_wait(4);
+    ahb_check = 1'b0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    s_aresetn = 1'b0;
+    monitor_off();
+
+    // the word left on the stream is withdrawn under the reset
+    stream_limit = 0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    @(negedge scan_clk);
+    #(DRIVE);
+    test_mode = 1'b0;
+    on_scan_clk = 1'b0;
+    hclk_on = 1'b1;
+    s_clk_on = 1'b1;
+    stream_position = 0;
+    stream_accepted = 0;
+  endtask
+
+  task automatic run_dead_clock();
+    int accepted;
+    dead_pll_power_up();
+
+    // zero-feed start: a carrier sweep through every magnitude of every lane
+    write_table(1'b1);
+    stage_settings(1, 1'b1);
+    apply_settings();
+    start_playback(1, 1'b0);
+    monitor_wait_group(run_value(2), 2 * run_value(2));
+    stop_playback();
+    expect_counters(1, 0);
 
     stage_settings(0, 1'b1);
     apply_settings();
-    write_table(1'b1);
     stream_release_blocks(run_value(0));
     wait_halves_ready();
     start_playback(0, 1'b1);
@@ -533,4 +595,41 @@
     stop_playback();
     ahb::expect_value(REG_STATUS, (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CLK_B_ACTIVE),
                (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CLK_B_ACTIVE));
+
+    // Test mode with scan_en low. Register, table and counter accesses work on
+    // scan_clk, and so does playback, which restarts the kept half 0.
+    enter_test_mode();
+    ahb::expect_value(REG_STATUS, 32'h1, 32'h7 | (32'h1 << ST_CORE_BUSY) | (32'h1 << ST_CORE_RESET));
+    ahb::write(REG_FTW_LO, ~set_word(0, SET_FTW_LO));
+    ahb::expect_value(REG_FTW_LO, ~set_word(0, SET_FTW_LO), 32'hFFFF_FFFF);
+    ahb::expect_value(REG_TABLE, param(P_TABLE), 32'hFFFF_FFFF);
+    expect_counters(1, 0);
+    start_playback(0, 1'b0);
+    monitor_wait_group(run_value(3), 4 * run_value(3));
+    stop_playback();
+
+    // With hclk and core_clk on one clock, RUN = 1 reaches the core inside the
+    // drain of RUN = 0, which the functional clocks are too far apart to do.
+    rearm_in_drain(run_value(3));
+
+    // Both halves are held, so the FIFO takes 16 words and no more.
+    accepted = stream_accepted;
+    stream_position = 1;
+    stream_limit = 1 + 64;
+    wait_stream_stall();
+    if (stream_accepted - accepted != 16)
+      fail($sformatf("test mode: the stream FIFO took %0d words, expected 16", stream_accepted - accepted));
+
+    // back to functional mode through the init, with PLL A still dead
+    leave_test_mode();
+    dead_pll_power_up();
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(1);
+    ahb::wait_status(ST_HALF0_READY, 1'b1, 400, "half 0 ready after test mode");
+    start_playback(0, 1'b0);
+    monitor_wait_group(run_value(3), 4 * run_value(3));
+    stop_playback();
+    expect_counters(0, 0);
   endtask

@@ -9,7 +9,7 @@
 
   // tready is sampled on the falling edge, where it is stable, and the
   // transfer is counted at the next rising edge.
-  always @(negedge s_clk) begin
+  always @(negedge stream_clk) begin
     tready_seen = s_axis_tready;
     if (stream_tready_low && s_axis_tready !== 1'b0)
       fail("s_axis_tready high while it must be low");
@@ -17,7 +17,7 @@
       fail("s_axis_tready low while it must be high");
   end
 
-  always @(posedge s_clk) begin
+  always @(posedge stream_clk) begin
     bit taken;
     taken = s_axis_tvalid && tready_seen;
     if (taken) begin
@@ -47,7 +47,7 @@
     int cycles;
     cycles = 0;
     while (stream_accepted < words) begin
-      @(posedge s_clk);
+      @(posedge stream_clk);
       cycles++;
       if (cycles > max_cycles) begin
         fail($sformatf("stream: %0d of %0d words accepted", stream_accepted, words));

@@ -566,7 +566,24 @@ def dead_clock(eq_taps, rng):
     f2 = [(-1000, model.replace(settings, select=1))]
     _, outputs = first_sample_visible(table, fills, stop + STOP_MARGIN, f2, eq_taps)
     case.section(groups(outputs, 0, stop + STOP_MARGIN))
-    case.values(len(blocks), stop)
+
+    # Zero feed with FTW just under a quarter of a 16-bit phase step: every
+    # lane steps its phase by one from the start of the third quadrant, so
+    # it meets every segment and every x of the quarter wave once.
+    sweep = model.Settings(pm=False, fm_shift=0, dither=False, ftw=(1 << 30) - 1, phase=2 << 46,
+                           eq0=eq_set(rng, eq_taps), eq1=eq_set(rng, eq_taps))
+    case.settings(1, sweep, rng)
+    sweep_groups = 1 << 14
+    _, outputs = run(table, [], sweep_groups + STOP_MARGIN, [(-1000, model.replace(sweep, select=1))], eq_taps)
+    case.section(groups(outputs, 0, sweep_groups + STOP_MARGIN))
+    phases = {(2 << 14) + group for group in range(sweep_groups)}
+    for k in range(4):
+        if {(((k + 1) * sweep.ftw + 4 * group * sweep.ftw + sweep.phase) >> 32) & 0xFFFF
+                for group in range(sweep_groups)} != phases:
+            raise ValueError(f"dead_clock: the sweep misses a phase in lane {k}")
+
+    test_groups = 300
+    case.values(len(blocks), stop, sweep_groups, test_groups)
     return case
 
 
