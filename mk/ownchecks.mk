@@ -10,6 +10,7 @@ OWN_NETLIST ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).v
 OWN_EXTRACTED = $(OWN_DIR)/$(basename $(notdir $(OWN_DB))).spef
 OWN_SPEF ?= $(OWN_EXTRACTED)
 OWN_FLOORPLAN_DB ?= $(OWN_FLOW_DIR)/scan_swap.odb
+OWN_UTILIZATION_PCT ?= 54
 OWN_THREADS ?= 2
 OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-slvt own-clock own-outline own-utilization
 OWN_TIMEOUT ?= 3600
@@ -46,7 +47,7 @@ own-outline: ## outline ratio of OWN_DB
 	$(PYTHON) scripts/check_outline.py $(OWN_DB) --out $(OWN_DIR)/outline
 
 own-utilization: ## starting utilization, on the first database with scan flops
-	$(PYTHON) scripts/check_outline.py $(OWN_FLOORPLAN_DB) --utilization 54 --out $(OWN_DIR)/outline
+	$(PYTHON) scripts/check_outline.py $(OWN_FLOORPLAN_DB) --utilization $(OWN_UTILIZATION_PCT) --out $(OWN_DIR)/outline
 
 # PARASITICS
 # Unless a SPEF is given, the database is extracted here with the kit's one
