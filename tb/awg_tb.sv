@@ -276,6 +276,28 @@ module awg_tb;
   `include "awg_tb_common.svh"
   `include "awg_tb_runs.svh"
 
+  // KNOWN WEAKNESSES
+  // These behaviours cannot be seen at the ports, so the bench leaves them
+  // unchecked:
+  // - A dac_sync inside the drain is met only in test mode, where hclk and
+  //   core_clk share scan_clk and RUN = 1 reaches the core 13 edges after
+  //   RUN = 0. It must arrive within 19 edges to meet the drain. In F1 and
+  //   F2 the request of the second CTRL write rises no earlier than the
+  //   sixth hclk edge after the acknowledge of the first, and the core takes
+  //   it at least three edges later. That is 20 ns plus three core cycles
+  //   or more (25.5 cycles in F1, 22.7 in F2, 24 seen in F2).
+  // - The core never refuses a MODE write. The core turns busy only through
+  //   a CTRL write, whose idle flag reaches hclk no later than the fall of
+  //   its acknowledge, so the register file refuses the write itself. The
+  //   ERROR branch for a refusal by the core and STATUS.LATE_REFUSED are
+  //   never reached, and only the decoding of its W1C write is checked.
+  // - In lane 2, inverting bit 6 of the first row in one carry of level 4 of
+  //   the parabola reduction changes no sample for any of the 65,536 phases.
+  //   The magnitude before its clamp also stays within 0 to 8191 for every
+  //   phase, so the clamp arms are never taken.
+  // - The reset of the select synchronizer in awg_core_cfg acts for one edge
+  //   after core_rst_n, while every group is invalid.
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));

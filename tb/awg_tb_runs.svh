@@ -573,6 +573,8 @@
     stream_accepted = 0;
   endtask
 
+  // A carrier sweep, F2 playback, a spell in test mode and the way back
+  // through the init, all with clk_a dead.
   task automatic run_dead_clock();
     int accepted;
     dead_pll_power_up();
