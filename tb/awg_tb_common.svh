@@ -75,41 +75,29 @@
     end
   endtask
 
-  // After hresetn the staging registers hold their reset values, or the set of
-  // a request that was still up when the reset ended.
-  task automatic staging_check(input int set, input bit may_hold_set);
+  // The staging registers clear under hresetn, or once a request that outlived
+  // it has dropped.
+  task automatic staging_check();
     logic [31:0] data;
-    bit is_reset;
-    bit is_set;
     int taps;
-    is_reset = 1'b1;
-    is_set = 1'b1;
     taps = int'(param(P_EQ_TAPS));
     for (int index = 0; index < 5 + 2 * taps; index++) begin
       logic [11:0] addr;
-      int slot;
       logic [31:0] reset_value;
-      logic [31:0] mask;
       if (index < 5) begin
         addr = REG_MOD + 12'(4 * index);
-        slot = index;
         reset_value = 32'h0;
       end else if (index < 5 + taps) begin
         addr = REG_EQ0 + 12'(4 * (index - 5));
-        slot = SET_EQ0 + index - 5;
         reset_value = index == 5 ? 32'h4000 : 32'h0;
       end else begin
         addr = REG_EQ1 + 12'(4 * (index - 5 - taps));
-        slot = SET_EQ1 + index - 5 - taps;
         reset_value = index == 5 + taps ? 32'h4000 : 32'h0;
       end
-      mask = (index == 2 || index == 4 || index >= 5) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
       ahb::read(addr, data);
-      if (data !== reset_value) is_reset = 1'b0;
-      if ((data & mask) !== (set_word(set, slot) & mask)) is_set = 1'b0;
+      if (data !== reset_value)
+        fail($sformatf("staging %h after hresetn reads %h, expected the reset value %h", addr, data, reset_value));
     end
-    if (!is_reset && !(may_hold_set && is_set))
-      fail($sformatf("staging after hresetn is neither reset%s", may_hold_set ? " nor the applied set" : ""));
   endtask
 
   task automatic apply_settings();

@@ -504,7 +504,7 @@
         applied++;
       end
       ahb::wait_status(ST_CORE_BUSY, 1'b0, 16, "request done after hresetn");
-      staging_check(target, mon_switch_group >= 0);
+      staging_check();
       ahb::write(REG_STATUS, 32'h3 << ST_LATE_DONE);
       $display("ahb_reset: trial %0d, hresetn %0.2f ns after the address phase: %s", trial, delay,
                mon_switch_group >= 0 ? "whole set applied" : "nothing applied");
