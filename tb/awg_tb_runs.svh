@@ -335,6 +335,10 @@
     ahb::write_error(REG_FTW_LO, 32'h1234_5678, 1);
     ahb::write_error(REG_APPLY, 32'h1, 1);
 
+    // an unmapped write beside the taps is no staging write
+    ahb::write(12'h180, 32'hFFFF_FFFF);
+    ahb::expect_value(12'h180, 32'h0, 32'hFFFF_FFFF);
+
     clk_a_on = 1'b1;
     ahb::wait_status(ST_CORE_BUSY, 1'b0, 64, "late table write completed");
     ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE,
