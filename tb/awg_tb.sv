@@ -299,7 +299,8 @@ module awg_tb;
   //   after core_rst_n, while every group is invalid.
   // - The hresetn sweep of ahb_reset never leaves a request up when the reset
   //   ends, because the request completes within the pulse. LATE_DONE after
-  //   hresetn, and the cycle in which the acknowledge has arrived but the
+  //   hresetn, the clearing of the staging registers once such a request
+  //   drops, and the cycle in which the acknowledge has arrived but the
   //   request is still up, are not met.
 
   // RUN SELECTION
