@@ -9,7 +9,7 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock M4-$::env(SIGNAL_TOP_LAYER)
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,8 +1,14 @@
 read_db $::env(FLOW_DIR)/place.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 
-# The supply straps would hide the cells, so only the M7 pins are kept.
+# The supply straps would hide the cells, so they are left out.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(FLOW_DIR)/place.png
+gui::set_display_controls "Misc/Instances/*" visible false
+
+# save_image fails without an explicit area when run offscreen.
+save_image -width 800 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  $::env(FLOW_DIR)/place.png
 exit

@@ -10,8 +10,14 @@ set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock M4-$::env(SIGNAL_T
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# scan_en is held by case analysis in every mode, and the resizer leaves a
+# constant net alone, so the case is lifted while its 5,700 loads are
+# buffered. Left unbuffered, its slew reaches the SRAM enables through the
+# gates it drives.
 buffer_ports
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # SETUP REPAIR
 # Clocks are still ideal here, so this only shortens data paths. SLVT cells

@@ -67,7 +67,7 @@ $(FLOW_DIR)/%.odb: flow/%.tcl flow/common.tcl $(FLOW_DIR)/%.settings
 
 # LAYOUT PICTURE
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen timeout 300 openroad -no_init -no_splash -gui -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null 2>&1
 
 # CHECKS ON THE PLACED DESIGN
 early: $(PLACED_ODB) ## signoff's early run on the placed database
