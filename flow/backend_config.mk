@@ -1,0 +1,29 @@
+# CLOCK TREE
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE ?= 24
+export CTS_CLUSTER_DIAMETER ?= 30
+export CTS_WIRE_LAYER ?= M5
+# The router keeps this range for clock nets that drive buffers only: the
+# trunk and the upper levels of each tree. Leaf nets take the signal layers.
+export CLOCK_LAYERS ?= M6-M7
+# SRAM clock pins are hung on the tree about this far ahead of the mean flop
+# clock, and never further than the most.
+export SRAM_CLOCK_LEAD_PS ?= 40
+export SRAM_CLOCK_LEAD_MAX_PS ?= 60
+export SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_SL
+
+# TIMING REPAIR
+# Hold is repaired with a margin for the gap between estimated and
+# extracted wires.
+export SETUP_MARGIN_PS ?= 0
+export HOLD_MARGIN_PS ?= 10
+
+# GLOBAL ROUTE
+export ROUTING_ADJUSTMENT ?= 0.25
+
+# DETAILED ROUTE
+export ROUTE_ITERATIONS ?= 64
+
+# FILL
+export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

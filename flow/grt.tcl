@@ -1,0 +1,64 @@
+define_corners slow fast
+
+# common.tcl reads the slow views without naming a corner, which a session
+# with two corners refuses, so its reads are sent to the slow corner.
+rename read_liberty read_liberty_for_corner
+proc read_liberty {file} {
+  read_liberty_for_corner -corner slow $file
+}
+source flow/common.tcl
+rename read_liberty {}
+rename read_liberty_for_corner read_liberty
+
+# FAST CORNER
+foreach tag {LVT RVT SLVT} {
+  read_liberty -corner fast $lib_dir/asap7sc7p5t_SEQ_${tag}_FF_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty -corner fast [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}_FF_nldm_2*.lib.gz]] 0]
+  }
+}
+read_liberty -corner fast $lib_dir/fakeram_256x64.lib
+read_liberty -corner fast $lib_dir/fakeram7_256x32.lib
+
+read_db $flow_dir/4_cts.odb
+source $platform/setRC.tcl
+
+# TIMING SETUP
+set ::clock_tree_built 1
+read_constraints constraints/f1.sdc
+check_constraints
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# GLOBAL ROUTE
+set congestion_report $flow_dir/5_grt_congestion.rpt
+set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-$::env(SIGNAL_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $congestion_report -verbose
+
+# ELECTRICAL REPAIR
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_unit_paths $flow_dir/5_grt_units.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/5_grt_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $flow_dir/5_grt_paths.txt
+
+write_db $flow_dir/5_grt.odb

@@ -1,0 +1,78 @@
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+
+include flow/backend_config.mk
+
+# This file is read before flow.mk, so the stage folder is spelled out here.
+STAGES := $(BUILD)/flow
+CLOCK_DB ?= $(STAGES)/4_cts.odb
+
+.PHONY: cts grt route final gds eco clock-report
+
+cts: $(STAGES)/4_cts.odb ## clock trees, SRAM clock pins, setup and hold repair
+grt: $(STAGES)/5_grt.odb ## global route with repair on its parasitics
+route: $(STAGES)/5_route.odb ## detailed route
+final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
+gds: $(STAGES)/6_final.gds ## GDS of the final layout
+eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds ## timing repair on the routed database, rerouted
+clock-report: $(CLOCK_DB) ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)
+	for mode in F1 F2; do \
+	  CLOCK_DB=$(CLOCK_DB) MODE=$$mode $(OPENROAD) -log $(basename $(CLOCK_DB))_clock_$$mode.log flow/clock_report.tcl > /dev/null \
+	    || { tail -20 $(basename $(CLOCK_DB))_clock_$$mode.log; exit 1; }; \
+	  cat $(basename $(CLOCK_DB))_clock_$$mode.txt; \
+	done
+
+# STAGE SETTINGS
+SETTINGS_4_cts := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER \
+  CLOCK_LAYERS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_LEAD_MAX_PS SRAM_CLOCK_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS SIGNAL_TOP_LAYER DONT_USE_CELLS
+SETTINGS_5_grt := CLOCK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS SIGNAL_TOP_LAYER DONT_USE_CELLS
+SETTINGS_5_route := ROUTE_ITERATIONS SIGNAL_TOP_LAYER
+SETTINGS_6_final := FILL_CELLS
+SETTINGS_7_eco := SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ITERATIONS FILL_CELLS DONT_USE_CELLS
+
+# STAGES
+# Each stage reads the database of the one before from $(STAGES) and writes
+# its own beside it, with a log of the same name.
+define run_stage
+$(OPENROAD) -log $(basename $@).log $(1) > /dev/null || { tail -20 $(basename $@).log; exit 1; }
+@grep -E "^(cts|grt|route|final|eco):" $(basename $@).log || true
+endef
+
+$(STAGES)/4_cts.odb: flow/cts.tcl flow/common.tcl $(STAGES)/place.odb $(wildcard constraints/*.sdc) $(STAGES)/4_cts.settings
+	$(call run_stage,flow/cts.tcl)
+
+$(STAGES)/5_grt.odb: flow/grt.tcl flow/common.tcl $(STAGES)/4_cts.odb $(wildcard constraints/*.sdc) $(STAGES)/5_grt.settings
+	$(call run_stage,flow/grt.tcl)
+
+$(STAGES)/5_route.odb: flow/drt.tcl flow/common.tcl $(STAGES)/5_grt.odb $(STAGES)/5_route.settings
+	$(call run_stage,flow/drt.tcl)
+
+$(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v &: flow/final.tcl flow/fill.tcl flow/common.tcl \
+    $(STAGES)/5_route.odb $(wildcard constraints/*.sdc) $(STAGES)/6_final.settings
+	$(call run_stage,flow/final.tcl)
+
+$(STAGES)/7_eco.odb $(STAGES)/7_eco.def $(STAGES)/7_eco.v &: flow/eco.tcl flow/fill.tcl flow/common.tcl \
+    $(STAGES)/6_final.odb $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
+	$(call run_stage,flow/eco.tcl)
+
+# GDS
+# The technology file lists the LEFs relative to the DEF's folder, where
+# KLayout looks for them. Cells stay instances of the kit's own GDS, and the
+# SRAMs, which have no layout, stay empty.
+$(STAGES)/%.gds: $(STAGES)/%.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(basename $@).lyt \
+	  --reference-dir $(dir $@) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=awg_top \
+	  -rd in_def=$< \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= \
+	  -rd layer_map= \
+	  -rd tech_file=$(basename $@).lyt \
+	  -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(basename $@)_gds.log 2>&1 \
+	  || { tail -20 $(basename $@)_gds.log; exit 1; }
