@@ -1,6 +1,6 @@
 // Core-side configuration: request crossing, run control, active settings and counters.
 module awg_core_cfg #(
-  parameter int EQ_TAPS = 4
+  parameter int EQ_TAPS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

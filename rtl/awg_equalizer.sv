@@ -1,6 +1,6 @@
 // Inverse-sinc and group-delay FIR across the four lanes, with the converter output registers.
 module awg_equalizer #(
-  parameter int EQ_TAPS = 4
+  parameter int EQ_TAPS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,6 +1,6 @@
 // AHB-Lite register file in hclk, with the request crossing to the core configuration.
 module awg_regs #(
-  parameter int EQ_TAPS = 4
+  parameter int EQ_TAPS = 3
 ) (
   input  logic                  hclk,
   input  logic                  rst_n,             // hresetn, synchronized

@@ -1,6 +1,6 @@
 // Ratnapura-AWG phase-modulation waveform engine, one RF channel.
 module awg_top #(
-  parameter int EQ_TAPS = 4
+  parameter int EQ_TAPS = 3
 ) (
   // CORE CLOCKS
   input  logic        clk_a,
