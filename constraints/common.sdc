@@ -76,53 +76,58 @@ foreach clock [lsort -unique [list $core_clock $stream_clock]] {
 # s_aresetn is released through synchronizers, so its hold check is void.
 set_false_path -hold -from [get_ports s_aresetn]
 
-# STREAM FIFO CROSSINGS
-set pointer_bound [expr {min($core_period, $stream_period)}]
-set write_pointer [get_cells u_stream_rx.write_gray*]
-set write_pointer_sync [get_cells u_stream_rx.u_write_gray_sync.stage1*]
-set read_pointer [get_cells u_stream_rx.read_gray*]
-set read_pointer_sync [get_cells u_stream_rx.u_read_gray_sync.stage1*]
-# Gray write pointer into the core: bounded by the shorter period, so that
-# two steps of the pointer never reach the first stage at once.
-set_max_delay -ignore_clock_latency $pointer_bound -from $write_pointer -to $write_pointer_sync
-set_false_path -hold -from $write_pointer -to $write_pointer_sync
-# Gray read pointer into s_clk: bounded by the shorter period, for the same
-# reason.
-set_max_delay -ignore_clock_latency $pointer_bound -from $read_pointer -to $read_pointer_sync
-set_false_path -hold -from $read_pointer -to $read_pointer_sync
-# FIFO words are read only after the synchronized write pointer has passed
-# them, so they are held data bounded by the core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells u_stream_rx.fifo_data_q*] -to [get_cells u_fill.*]
-set_false_path -hold -from [get_cells u_stream_rx.fifo_data_q*] -to [get_cells u_fill.*]
+# DOMAIN CROSSINGS
+# In scan mode the stream, AHB and core trees all carry scan_clk, so these
+# paths are ordinary single-clock paths there and keep their checks.
+if {$core_clock ne $stream_clock} {
+  # STREAM FIFO CROSSINGS
+  # The pointers are named by clock, because synthesis merges each top Gray
+  # bit with the equal bit of the binary count.
+  set pointer_bound [expr {min($core_period, $stream_period)}]
+  set write_pointer_sync [get_cells u_stream_rx.u_write_gray_sync.stage1*]
+  set read_pointer_sync [get_cells u_stream_rx.u_read_gray_sync.stage1*]
+  # Gray write pointer into the core: bounded by the shorter period, so that
+  # two steps of the pointer never reach the first stage at once.
+  set_max_delay -ignore_clock_latency $pointer_bound -from [get_clocks $stream_clock] -to $write_pointer_sync
+  set_false_path -hold -from [get_clocks $stream_clock] -to $write_pointer_sync
+  # Gray read pointer into s_clk: bounded by the shorter period, for the same
+  # reason.
+  set_max_delay -ignore_clock_latency $pointer_bound -from [get_clocks $core_clock] -to $read_pointer_sync
+  set_false_path -hold -from [get_clocks $core_clock] -to $read_pointer_sync
+  # FIFO words are read only after the synchronized write pointer has passed
+  # them, so they are held data bounded by the core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_cells u_stream_rx.fifo_data_q*] -to [get_cells u_fill.*]
+  set_false_path -hold -from [get_cells u_stream_rx.fifo_data_q*] -to [get_cells u_fill.*]
 
-# AHB TO CORE CROSSINGS
-# The core request into its synchronizer: bounded by the core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells u_regs.core_request*] -to [get_cells u_core_cfg.u_request_sync.stage1*]
-set_false_path -hold -from [get_cells u_regs.core_request*] -to [get_cells u_core_cfg.u_request_sync.stage1*]
-# MODE.SELECT into the core's synchronizer for the coefficient set: bounded
-# by the core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells u_regs.select_b*] -to [get_cells u_core_cfg.u_select_sync.stage1*]
-set_false_path -hold -from [get_cells u_regs.select_b*] -to [get_cells u_core_cfg.u_select_sync.stage1*]
-# The request's operation, index and write data are held from before the
-# request rises until its acknowledge: bounded by the core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_op* u_regs.core_index* u_regs.core_write_data*}] -to [get_cells u_core_cfg.command_*]
-set_false_path -hold -from [get_cells {u_regs.core_op* u_regs.core_index* u_regs.core_write_data*}] -to [get_cells u_core_cfg.command_*]
-# The staged settings are held while a request is up and captured only by
-# an apply: bounded by the core period.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks $ahb_clock] -to [get_cells u_core_cfg.pending_set*]
-set_false_path -hold -from [get_clocks $ahb_clock] -to [get_cells u_core_cfg.pending_set*]
+  # AHB TO CORE CROSSINGS
+  # The core request into its synchronizer: bounded by the core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_cells u_regs.core_request*] -to [get_cells u_core_cfg.u_request_sync.stage1*]
+  set_false_path -hold -from [get_cells u_regs.core_request*] -to [get_cells u_core_cfg.u_request_sync.stage1*]
+  # MODE.SELECT into the core's synchronizer for the coefficient set: bounded
+  # by the core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_cells u_regs.select_b*] -to [get_cells u_core_cfg.u_select_sync.stage1*]
+  set_false_path -hold -from [get_cells u_regs.select_b*] -to [get_cells u_core_cfg.u_select_sync.stage1*]
+  # The request's operation, index and write data are held from before the
+  # request rises until its acknowledge: bounded by the core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_regs.core_op* u_regs.core_index* u_regs.core_write_data*}] -to [get_cells u_core_cfg.command_*]
+  set_false_path -hold -from [get_cells {u_regs.core_op* u_regs.core_index* u_regs.core_write_data*}] -to [get_cells u_core_cfg.command_*]
+  # The staged settings are held while a request is up and captured only by
+  # an apply: bounded by the core period.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $ahb_clock] -to [get_cells u_core_cfg.pending_set*]
+  set_false_path -hold -from [get_clocks $ahb_clock] -to [get_cells u_core_cfg.pending_set*]
 
-# CORE TO AHB CROSSINGS
-# The acknowledge into its synchronizer: bounded by the hclk period.
-set_max_delay -ignore_clock_latency $ahb_period -from [get_cells u_core_cfg.acknowledge*] -to [get_cells u_regs.u_acknowledge_sync.stage1*]
-set_false_path -hold -from [get_cells u_core_cfg.acknowledge*] -to [get_cells u_regs.u_acknowledge_sync.stage1*]
-# Core status levels into their synchronizer: bounded by the hclk period.
-set_max_delay -ignore_clock_latency $ahb_period -from [get_clocks $core_clock] -to [get_cells u_regs.u_core_status_sync.stage1*]
-set_false_path -hold -from [get_clocks $core_clock] -to [get_cells u_regs.u_core_status_sync.stage1*]
-# The response is held by the core while its acknowledge is up: bounded by
-# the hclk period.
-set_max_delay -ignore_clock_latency $ahb_period -from [get_cells u_core_cfg.response_*] -to [get_clocks $ahb_clock]
-set_false_path -hold -from [get_cells u_core_cfg.response_*] -to [get_clocks $ahb_clock]
+  # CORE TO AHB CROSSINGS
+  # The acknowledge into its synchronizer: bounded by the hclk period.
+  set_max_delay -ignore_clock_latency $ahb_period -from [get_cells u_core_cfg.acknowledge*] -to [get_cells u_regs.u_acknowledge_sync.stage1*]
+  set_false_path -hold -from [get_cells u_core_cfg.acknowledge*] -to [get_cells u_regs.u_acknowledge_sync.stage1*]
+  # Core status levels into their synchronizer: bounded by the hclk period.
+  set_max_delay -ignore_clock_latency $ahb_period -from [get_clocks $core_clock] -to [get_cells u_regs.u_core_status_sync.stage1*]
+  set_false_path -hold -from [get_clocks $core_clock] -to [get_cells u_regs.u_core_status_sync.stage1*]
+  # The response is held by the core while its acknowledge is up: bounded by
+  # the hclk period.
+  set_max_delay -ignore_clock_latency $ahb_period -from [get_cells u_core_cfg.response_*] -to [get_clocks $ahb_clock]
+  set_false_path -hold -from [get_cells u_core_cfg.response_*] -to [get_clocks $ahb_clock]
+}
 
 # CLOCK MUX CROSSINGS
 # The mux flags (stopped clocks and the active branch) into the register

@@ -21,16 +21,18 @@ set stream_budget 0.45
 set ahb_budget 0.5
 
 # CONVERTER CLOCK
-# The converter captures on its own clock, which reaches it 200 ps after
-# the clock pins of the block.
+# The converter captures on its own clock, which reaches it 200 ps after the
+# clock pins of the block. Port budgets are read against the pin as written,
+# so that 200 ps is part of the port delays below and dac_clk has no latency.
 create_clock -name dac_clk -period 888.889
-set_clock_latency -source 200 [get_clocks dac_clk]
 set_clock_uncertainty -setup 26.667 [get_clocks dac_clk]
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# The test clock bypasses stay closed in functional mode.
 set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their D inputs in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 # clk_b's branch of the final gate is stopped, so clk_a alone clocks the core.
 set_case_analysis 0 [get_pins u_clock_mux.u_final_gate/B2]
@@ -38,7 +40,10 @@ set_case_analysis 0 [get_pins u_clock_mux.u_final_gate/B2]
 source constraints/common.sdc
 
 # CONVERTER PORT
-set_input_delay -clock dac_clk -max 577.778 [get_ports dac_sync]
-set_input_delay -clock dac_clk -min 0 [get_ports dac_sync]
-set_output_delay -clock dac_clk -max 577.778 [get_ports {dac_data[*] dac_valid}]
-set_output_delay -clock dac_clk -min 0 [get_ports {dac_data[*] dac_valid}]
+# 65% of the period before the converter's clock edge, restated against the
+# block's clock pin: inputs 0.65 T + 200 ps, outputs 0.65 T - 200 ps, and for
+# hold the converter's own edge at 200 ps.
+set_input_delay -clock dac_clk -max 777.778 [get_ports dac_sync]
+set_input_delay -clock dac_clk -min 200 [get_ports dac_sync]
+set_output_delay -clock dac_clk -max 377.778 [get_ports {dac_data[*] dac_valid}]
+set_output_delay -clock dac_clk -min -200 [get_ports {dac_data[*] dac_valid}]

@@ -21,7 +21,9 @@ set_clock_uncertainty -setup 30.518 [get_clocks clk_b]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# scan_clk passes the final gate and both bypasses in scan mode.
 set_case_analysis 1 [get_ports test_mode]
+# Every scan flop shifts from its SI input.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
