@@ -64,7 +64,10 @@ on the north edge::
    check-floorplan: FAIL
 
 ``make early`` on the same database gives SIGNOFF PARTIAL with lock, placement, constrained,
-sdc and exceptions passed, in 2 min 53 s.
+sdc and exceptions passed, in 2 min 53 s. Sign-off's crossings and structure checks also pass on
+it (``signoff run signoff/awg.toml --only crossings,structure -D stage=place``, 19 and 7 items),
+once the [[crossing]] entries named the flops by instance and ``htrans[0]``, which the register
+file never reads, was listed.
 
 Run time and what is left out
 -----------------------------

@@ -3,4 +3,4 @@ synth-eq4,2026-12-20,938df4c,synth,,,,,,13237.6,"EQ_TAPS 4, 56929 cells; Yosys a
 synth-eq3,2026-12-20,938df4c,synth,,,,,,12467.0,"EQ_TAPS 3, 50693 cells, nearest the planned 50000; chosen"
 place-1,2026-12-20,5f6fcc3,place,-237.9,-324.9,,,,13440,"RTL of 4aa906b, 52309 cells; scan_en left unbuffered, SRAM enable slew"
 place-2,2026-12-20,d4af921,place,-19.3,-89.3,,,,13514,"scan_en buffered before repair_design; gpl without routability mode"
-place-3,2026-12-20,d4af921,place,-28.9,-103.3,,,,13518,"SDC read by sign-off as written; early run passes; worst stage is the bank mux lane select"
+place-3,2026-12-20,9f0edc7,place,-28.9,-103.3,,,,13518,"SDC read by sign-off as written; early run passes; worst stage is the bank mux lane select"

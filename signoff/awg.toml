@@ -39,8 +39,8 @@ reason = "the flow swaps the functional flops for scan flops and stitches the 16
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "hresetn"]
-to = ["u_clock_mux.toggle_a", "u_clock_mux.toggle_b", "u_clock_mux.toggle_a_last", "u_clock_mux.toggle_b_last", "u_clock_mux.quiet_a_count", "u_clock_mux.quiet_b_count", "u_clock_mux.clk_a_stopped", "u_clock_mux.clk_b_stopped"]
-reason = "init_n, both resets asserted, clears the stopped-clock detectors asynchronously; a release that lands one cycle late only delays a stopped flag by one cycle"
+to = ["u_clock_mux.toggle_a_reg", "u_clock_mux.toggle_b_reg", "u_clock_mux.toggle_a_last_reg", "u_clock_mux.toggle_b_last_reg", "u_clock_mux.quiet_a_count[*]_reg", "u_clock_mux.quiet_b_count[*]_reg", "u_clock_mux.clk_a_stopped_reg", "u_clock_mux.clk_b_stopped_reg", "u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_b_stage1_reg"]
+reason = "init_n, both resets asserted, clears the stopped-clock detectors asynchronously and holds each enable chain's request low; a release one cycle late only delays a stopped flag or a request by that cycle, and the mux bench asserts init in each mode"
 
 [[crossing]]
 scheme = "reset"
@@ -48,87 +48,82 @@ from = ["core_rst_n", "hresetn", "s_aresetn"]
 modes = ["F1", "F2"]
 reason = "each reset is released through an awg_reset_sync chain in every domain that it clears"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn", "s_aresetn"]
-modes = ["S"]
-reason = "test_mode holds every reset synchronizer released during scan shift"
-
-# STATIC INPUTS
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-reason = "tied by the chip in each mode, 1 only in scan shift"
-
 # STREAM FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_rx.write_gray", "u_stream_rx.write_binary", "u_stream_rx.read_gray", "u_stream_rx.read_binary"]
-reason = "Gray pointers of the 16-word stream FIFO; synthesis merges each pointer's top Gray bit with the equal binary bit"
+from = ["u_stream_rx.write_gray[*]_reg", "u_stream_rx.write_binary[4]_reg", "u_stream_rx.read_gray[*]_reg", "u_stream_rx.read_binary[4]_reg"]
+reason = "Gray pointers of the 16-word stream FIFO; synthesis merges each top Gray bit with the equal bit of the binary count"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stream_rx.fifo_data_q"]
-reason = "FIFO words are read only after the synchronized write pointer has passed them"
+from = ["u_stream_rx.fifo_data_q[*][*]_reg"]
+reason = "FIFO words and their tlast bit are read only after the synchronized write pointer has passed them"
 
 # REGISTER FILE TO CORE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_request"]
+from = ["u_regs.core_request_reg"]
 reason = "four-phase request of the core access handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.select_b"]
-to = ["u_core_cfg.u_select_sync.stage1"]
+from = ["u_regs.select_b_reg"]
+to = ["u_core_cfg.u_select_sync.stage1_reg"]
 reason = "MODE.SELECT, a level that changes only while the core is idle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.core_op", "u_regs.core_index", "u_regs.core_write_data"]
+from = ["u_regs.core_op[*]_reg", "u_regs.core_index[*]_reg", "u_regs.core_write_data[*]_reg"]
 reason = "operation, index and write data are held from before the request rises until its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ftw_low", "u_regs.ftw_high", "u_regs.phase_low", "u_regs.phase_high", "u_regs.mod_reg", "u_regs.g_tap*.tap_value"]
-reason = "staged settings are held while a request is up and captured by an apply only"
+from = ["u_regs.ftw_low[*]_reg", "u_regs.ftw_high[*]_reg", "u_regs.phase_low[*]_reg", "u_regs.phase_high[*]_reg", "u_regs.mod_reg[*]_reg", "staged_pm_reg", "staged_dither_reg", "u_regs.g_tap[*].tap_value[*]_reg"]
+reason = "staged settings are held while a request is up and captured by an apply only; synthesis names two MOD bits after the top-level nets they drive"
 
 # CORE TO REGISTER FILE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_cfg.acknowledge"]
+from = ["u_core_cfg.acknowledge_reg"]
 reason = "four-phase acknowledge of the core access handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_cfg.run", "u_core_cfg.sync_apply", "u_core_cfg.idle", "u_core_cfg.apply_pending", "u_sequencer.playing", "u_sequencer.armed", "u_fill.half_ready"]
+from = ["u_core_cfg.run_reg", "u_core_cfg.sync_apply_reg", "u_core_cfg.idle_reg", "u_core_cfg.apply_pending_reg", "u_sequencer.playing_reg", "u_sequencer.armed_reg", "u_fill.half_ready[*]_reg"]
+to = ["u_regs.u_core_status_sync.stage1[*]_reg"]
 reason = "core status levels read back in STATUS and CTRL"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_cfg.response_ok", "u_core_cfg.response_data"]
-reason = "the response is held by the core while its acknowledge is up"
+from = ["u_core_cfg.response_ok_reg", "u_core_cfg.response_data[*]_reg"]
+reason = "the response is held by the core while its acknowledge is up, and read once the synchronized acknowledge arrives"
 
 # CLOCK MUX
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux.clk_a_stopped", "u_clock_mux.clk_b_stopped", "u_clock_mux.enable_b"]
-to = ["u_regs.u_clock_status_sync.stage1"]
+from = ["u_clock_mux.clk_a_stopped_reg", "u_clock_mux.clk_b_stopped_reg", "u_clock_mux.enable_b_reg"]
+to = ["u_regs.u_clock_status_sync.stage1[*]_reg"]
 reason = "stopped-clock flags and the active branch, read back in STATUS"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux.toggle_a", "u_clock_mux.toggle_b"]
+from = ["u_clock_mux.toggle_a_reg", "u_clock_mux.toggle_b_reg"]
 reason = "each clock's toggle, watched by the other clock's stopped-clock detector"
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.select_b", "u_clock_mux.enable_a_stage1", "u_clock_mux.enable_a", "u_clock_mux.enable_b_stage1", "u_clock_mux.enable_b"]
-to = ["u_clock_mux.enable_a_stage1", "u_clock_mux.enable_b_stage1"]
-reason = "glitch-free switch: each falling-edge enable chain starts only once both stages of the other are low, shown by the clock mux bench"
+from = ["u_regs.select_b_reg", "u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_a_reg", "u_clock_mux.enable_b_stage1_reg", "u_clock_mux.enable_b_reg"]
+to = ["u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_b_stage1_reg"]
+reason = "in the glitch-free switch each falling-edge enable chain starts only once both stages of the other are low, as the clock mux bench shows over 1,000 switches each way"
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_mux.clk_a_stopped", "u_clock_mux.clk_b_stopped"]
-to = ["u_clock_mux.enable_a_stage1", "u_clock_mux.enable_a", "u_clock_mux.enable_b_stage1", "u_clock_mux.enable_b"]
+from = ["u_clock_mux.clk_a_stopped_reg", "u_clock_mux.clk_b_stopped_reg"]
+to = ["u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_a_reg", "u_clock_mux.enable_b_stage1_reg", "u_clock_mux.enable_b_reg"]
 reason = "a stopped flag clears the enable chain of a clock that has no edges, so the chain cannot go metastable"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
