@@ -113,6 +113,11 @@ foreach iterm [$core_clock_net getITerms] {
 }
 puts "cts: trunk [$core_clock_net getName] drives $trunk_loads"
 
+# LEGALIZATION OF THE TREE
+# Tree buffers are legalized before any arrival is read, because moving them
+# onto rows shifts the flops by 15 ps or so.
+detailed_placement
+
 # TREE NETS AND FLOPS
 # Buffers are crossed to find the nets that may take an SRAM. Clock gates
 # are crossed for the flops only, because an SRAM must not hang on a gated
@@ -163,14 +168,15 @@ proc late_arrival {pin} {
   return $found
 }
 
-set total 0.0
-foreach pin $flops {
-  set total [expr {$total + [late_arrival $pin]}]
+proc flop_mean {} {
+  global flops
+  set total 0.0
+  foreach pin $flops {
+    set total [expr {$total + [late_arrival $pin]}]
+  }
+  return [expr {$total / [llength $flops]}]
 }
-set flop_mean [expr {$total / [llength $flops]}]
-set target [expr {$flop_mean - $::env(SRAM_CLOCK_LEAD_PS)}]
-puts [format "cts: %d flops on core_clk, mean late arrival %.1f ps, SRAM target %.1f ps" \
-  [llength $flops] $flop_mean $target]
+puts [format "cts: %d flops on core_clk, mean late arrival %.1f ps" [llength $flops] [flop_mean]]
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own beside its clock pin, so that its pin
@@ -178,7 +184,8 @@ puts [format "cts: %d flops on core_clk, mean late arrival %.1f ps, SRAM target 
 # tried on the nearest ungated tree net and on each net above it up to the
 # trunk, all SRAMs at once for each level. It keeps the level whose lead on
 # the mean flop is nearest the target without passing the most that the
-# skew limit allows.
+# skew limit allows. The buffers' wires load the upper tree, so the mean is
+# read again at each level.
 set sram_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set chains {}
 set depth 0
@@ -219,11 +226,12 @@ for {set level 0} {$level < $depth} {incr level} {
     [$buffer findITerm A] connect [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
   }
   estimate_parasitics -placement
+  set mean [flop_mean]
   foreach entry $chains {
     lassign $entry buffer sram_pin chain
     set net [[$buffer findITerm A] getNet]
     set pin [get_pins -of_objects [get_nets [[$sram_pin getNet] getName]] -filter "direction == input"]
-    set lead [expr {$flop_mean - [late_arrival $pin]}]
+    set lead [expr {$mean - [late_arrival $pin]}]
     set name [$buffer getName]
     if {$lead <= $::env(SRAM_CLOCK_LEAD_MAX_PS) && (![dict exists $best $name]
         || abs($lead - $::env(SRAM_CLOCK_LEAD_PS)) < abs([lindex [dict get $best $name] 0] - $::env(SRAM_CLOCK_LEAD_PS)))} {
@@ -240,10 +248,18 @@ foreach entry $chains {
   lassign [dict get $best $name] lead net
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
+}
+estimate_parasitics -placement
+set mean [flop_mean]
+foreach entry $chains {
+  lassign $entry buffer sram_pin chain
+  set pin [get_pins -of_objects [get_nets [[$sram_pin getNet] getName]] -filter "direction == input"]
   puts [format "cts: %s/clk through %s on %s, %.1f ps ahead of the mean flop" \
-    [[$sram_pin getInst] getName] $name [$net getName] $lead]
+    [[$sram_pin getInst] getName] [$buffer getName] [[[$buffer findITerm A] getNet] getName] \
+    [expr {$mean - [late_arrival $pin]}]]
 }
 global_connect
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the mode's

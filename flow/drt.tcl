@@ -6,10 +6,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set drc_report $flow_dir/5_route_drc.rpt
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $::env(SIGNAL_TOP_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $drc_report \
   -verbose 1

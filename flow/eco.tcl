@@ -107,8 +107,6 @@ global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion
 # DETAILED ROUTE
 set drc_report $flow_dir/7_eco_drc.rpt
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $::env(SIGNAL_TOP_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $drc_report \
   -verbose 1

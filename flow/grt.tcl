@@ -34,7 +34,7 @@ set congestion_report $flow_dir/5_grt_congestion.rpt
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-$::env(SIGNAL_TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $congestion_report -verbose
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report -verbose
 
 # ELECTRICAL REPAIR
 estimate_parasitics -global_routing
