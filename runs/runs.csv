@@ -4,3 +4,5 @@ synth-eq3,2026-12-20,938df4c,synth,,,,,,12467.0,"EQ_TAPS 3, 50693 cells, nearest
 place-1,2026-12-20,5f6fcc3,place,-237.9,-324.9,,,,13440,"RTL of 4aa906b, 52309 cells; scan_en left unbuffered, SRAM enable slew"
 place-2,2026-12-20,d4af921,place,-19.3,-89.3,,,,13514,"scan_en buffered before repair_design; gpl without routability mode"
 place-3,2026-12-20,9f0edc7,place,-28.9,-103.3,,,,13518,"SDC read by sign-off as written; early run passes; worst stage is the bank mux lane select"
+cts-1,2026-12-20,b596ddb,cts,-0.8,-2.4,9.8,,,13727,"copy of place-3; scripts with the legalization and 35/50 ps SRAM lead of 4d925dc; insertion 300.6 ps, skew 72.4 ps (F1, SS, placement estimate); 666 hold buffers, none on SRAM inputs"
+grt-1,2026-12-20,b596ddb,grt,-12.1,-47.4,10.2,0,,13754,"from cts-1; no overflow, M2 at 36.8%; insertion 292.0 ps, skew 77.8 ps (F1, SS, global route); worst path in u_interp"
