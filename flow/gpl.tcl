@@ -9,7 +9,13 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock M4-$::env(SIGNAL_TOP_LAYER)
 
 # GLOBAL PLACEMENT
+# The result is legalized at once, because the placer leaves some cells in
+# the macro keep-outs, and the chains and the checks that follow read places.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+detailed_placement
+check_placement
+global_connect
+check_supplies
 
 # REPORTS
 estimate_parasitics -placement
