@@ -7,8 +7,6 @@ pin, every case analysis has its reason, and the stream and AHB crossings are le
 mode, where every tree carries scan_clk. Timing is F1 at SS with the SDC's derates and
 uncertainty, ideal clocks, and scan flops and clock gates in.
 
-.. image:: place-3.png
-
 .. list-table::
    :header-rows: 1
 
@@ -73,8 +71,8 @@ Run time and what is left out
 -----------------------------
 
 The machine was shared with other runs, so these are upper bounds: synthesis 5 min (4 min of it
-in ABC), floorplan to power grid 2 min, global placement 10 min, stitching 0.5 min and detailed
-placement with repair 9 min. ``make flow-gpl``, which CI runs, therefore takes 17 to 18 minutes
+in ABC), floorplan to power grid 2 min, global placement 9 to 10 min, stitching 0.5 min and
+detailed placement with repair 9 min. ``make flow-gpl``, which CI runs, therefore takes 17 minutes
 here, a little over the 15 minutes aimed at.
 
 Not run at placement: hold (no tree yet), F2 and S timing (the flow times F1, sign-off times all

@@ -6,3 +6,4 @@ place-2,2026-12-20,d4af921,place,-19.3,-89.3,,,,13514,"scan_en buffered before r
 place-3,2026-12-20,9f0edc7,place,-28.9,-103.3,,,,13518,"SDC read by sign-off as written; early run passes; worst stage is the bank mux lane select"
 cts-1,2026-12-20,b596ddb,cts,-0.8,-2.4,9.8,,,13727,"copy of place-3; scripts with the legalization and 35/50 ps SRAM lead of 4d925dc; insertion 300.6 ps, skew 72.4 ps (F1, SS, placement estimate); 666 hold buffers, none on SRAM inputs"
 grt-1,2026-12-20,b596ddb,grt,-12.1,-47.4,10.2,0,,13754,"from cts-1; no overflow, M2 at 36.8%; insertion 292.0 ps, skew 77.8 ps (F1, SS, global route); worst path in u_interp"
+place-4,2026-12-20,42750b5,place,-10.7,-17.7,,,,13519,"global placement legalized and its buffers connected before stitching; check-floorplan passes on CI's database"
