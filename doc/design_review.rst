@@ -8,12 +8,15 @@ the change made to the plan, and the testbench run or flow run that covers it. R
 cases found later, which had the same treatment and are built into the specification.
 
 Testbench runs are those of ``make bench``, which all pass on the RTL as built, and the clock mux
-bench is ``make mux-bench``. Flow runs are recorded in runs/. Where a row names a flow run that
-runs/ does not hold yet, the row is not covered until that run is made.
+bench is ``make mux-bench``. Rows 11 to 16 name the script or constraint that builds the fix and
+the flow run that measured it. Flow runs are recorded in runs/ and give F1 at SS unless they say
+otherwise. Their figures from placement or global-route parasitics are estimates, and so is every
+figure that rests on the typical-only SRAM views. A row with no run is not covered until that run
+is made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 9 33 24
+   :widths: 4 27 8 30 31
 
    * - No.
      - Failing case
@@ -112,7 +115,13 @@ runs/ does not hold yet, the row is not covered until that run is made.
      - serious
      - 120 ps for pin, mux and trunk and 200 ps for the tree. The mux ends in one AND-OR gate,
        and the mux and every clock buffer are SLVT (under 1,000 cells, inside the 28% cap).
-     - clock tree run, insertion by segment in F1 and F2. Not made yet.
+     - ``flow/cts.tcl`` fixes the mux cells under the clock pins, removes the buffers the tree
+       builder puts ahead of the mux and drives the trunk from an SLVT BUFx24, with SLVT tree
+       buffers only. The final gate is an SLVT AO222x2 in the RTL. In grt-1 (global-route
+       estimate) pin to mux output takes 48.6 ps, mux to trunk end 35.6 ps and the tree 130.0 to
+       207.8 ps, for 292.0 ps of insertion and 77.8 ps of skew. F2 gives 289.0 ps and the same
+       skew. cts-1 (placement estimate) gave 300.6 ps and 72.4 ps. The tree is 8 ps over its
+       200 ps, and no run counts the clock cells.
    * - 12
      - The SRAM input hold check is launch + clock-to-output + path >= SRAM clock + 50 + 8 ps.
        An SRAM clock 80 ps later than the flops fails by 37 ps at SS and needs about 58 ps of
@@ -120,8 +129,14 @@ runs/ does not hold yet, the row is not covered until that run is made.
      - serious
      - The SRAM clock pins are placed 35 to 60 ps ahead of the flops, inside the 80 ps skew
        limit. The stage that drives the SRAM inputs has the room to pay for it.
-     - post-tree hold report at FF on the SRAM inputs, with the count of hold buffers. Not made
-       yet.
+     - ``flow/cts.tcl`` gives each SRAM clock pin its own SLVT BUFx8 and hangs it on the ungated
+       tree level whose lead on the mean flop is nearest 35 ps without passing 50 ps
+       (``SRAM_CLOCK_LEAD_PS``, ``SRAM_CLOCK_LEAD_MAX_PS``). In cts-1 (placement estimate) hold
+       repair at both corners added 666 buffers, none on an SRAM input, and left 9.8 ps of hold
+       slack. The leads were 4.4 to 49.7 ps there and 12.5 to 62.9 ps in grt-1 (global-route
+       estimate), which added 62 hold buffers without a record of their loads. Not every SRAM is
+       inside 35 to 60 ps, and the stage as it now stands, which reads the flop mean again at
+       each level, has not been run.
    * - 13
      - A max delay of the destination period gives the core-to-s_clk read pointer 2.0 ns, more
        than two pointer steps. Bits routed 1.9 and 0.1 ns apart let s_clk capture 00010 while the
@@ -130,26 +145,40 @@ runs/ does not hold yet, the row is not covered until that run is made.
      - moderate
      - Gray pointer bits are bounded by the smaller of the two periods and held data by the
        destination period.
-     - sign-off crossings check against the constraints' bounds. Not made yet.
+     - ``constraints/common.sdc`` bounds both Gray pointer synchronizers by the smaller of the
+       core and s_clk periods and the FIFO words by the core period, with their hold checks cut.
+       Sign-off's crossings check passes on the place-3 database (19 items). In place-4 only two
+       endpoints fail in F1 and neither is a crossing (placement estimate). F2 and the routed
+       design are not checked.
    * - 14
      - 650 ps of logic a stage with RVT scan flops leaves 35 ps for skew and clock OCV.
      - minor
      - 600 ps of logic a stage, with LVT flops on the longest stages and at the converter
        outputs.
-     - placed timing at SS, worst path of each stage. Not made yet.
+     - Synthesis maps at 888.889 ps (``flow/config.mk``) and ``flow/place.tcl`` repairs setup
+       in F1 with the SDC's derates. Flops stay RVT from synthesis (``FLOP_VT``), and no flow
+       step makes the longest stages or the converter outputs LVT. place-4 (ideal clocks,
+       placement estimate) ends at -10.7 ps on ``dac_sync``, then -6.9 ps from lane 0 into the
+       equalizer, and the bank mux lane select meets by 11.1 ps. With the tree on place-3, WNS is
+       -0.8 ps in cts-1 (placement estimate) and -12.1 ps in grt-1 (global-route estimate), where
+       the worst path is inside ``u_interp``.
    * - 15
      - The targets hold at SS, where 3% is 18.9 mV and each SRAM draws 6.35 mA, but the drop was
        judged at the typical corner.
      - minor
      - The specification's limits judge IR drop at SS.
-     - sign-off IR check. Not made yet.
+     - The sign-off limits judge the drop at SS with 4 mW for each SRAM and 3% on each rail. No
+       run has measured IR drop yet.
    * - 16
      - The north row with its halo and the 8.36 um table macro reaches x = 97.2 um, across the
        clock pins at the north centre.
      - minor
      - The table macro moves to the south edge, east of the south row.
-     - ``make check-floorplan`` on the placed design (macro places, pin sides). No placement
-       run is recorded yet.
+     - ``flow/macros.tcl`` places the table (MY) back to back with bank 3 on the south edge, and
+       ``flow/pins.tcl`` starts the test pins 10 um east of the centre, clear of it.
+       ``make check-floorplan`` checks that the table is MY, on the south edge and just east of
+       the south row, and that the clock pins are at the north centre. It passes on the place-3
+       database and on the stitched and placed databases of place-4.
    * - 17
      - The phase load fired one cycle late, so a restart put out four samples at the old phase.
      - moderate

@@ -729,8 +729,9 @@ clock mux bench (``make mux-bench``) pass on the RTL as built.
      - 56.8 dB
      - table generator
 
-The figures under `Sizes and margins`_ are derived from the kit's data and are not measured
-until the flow runs are recorded in runs/.
+The figures under `Sizes and margins`_ are derived from the kit's data. The flow runs in runs/
+have measured the clock tree, the early SRAM clocks, the stage timing and the floorplan so far,
+as rows 11 to 16 of the Design review list. IR drop has not been measured.
 
 Floorplan
 =========
