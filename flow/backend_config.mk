@@ -9,8 +9,8 @@ export CTS_WIRE_LAYER ?= M5
 export CLOCK_LAYERS ?= M6-M7
 # SRAM clock pins are hung on the tree about this far ahead of the mean flop
 # clock, and never further than the most.
-export SRAM_CLOCK_LEAD_PS ?= 35
-export SRAM_CLOCK_LEAD_MAX_PS ?= 50
+export SRAM_CLOCK_LEAD_PS ?= 25
+export SRAM_CLOCK_LEAD_MAX_PS ?= 40
 export SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_SL
 
 # TIMING REPAIR

@@ -73,6 +73,20 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
+# DUMMY LOADS
+# The tree builder balances light branches with spare inverters of any
+# flavour. They hang on clock nets, so they are swapped for their SLVT twins.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+}
+puts "cts: $swapped dummy loads swapped to SLVT"
+
 # SOURCE PINS
 # The mux sits a few microns under clk_a and clk_b, yet the tree builder
 # treats its inputs as sinks and puts two buffers ahead of each. They are
