@@ -997,10 +997,13 @@ The limit is 3% of 0.63 V, 18.9 mV on each rail, at SS, with 4 mW for each SRAM.
 
 The cells' own current comes from the workload's activity at sign-off (see runs/). We size the
 grid as if the cell area drew at the large-macro density, 9 uA/um2 (about 160 mA over 18,000
-um2), which the power run must confirm. The plan's grid has M5 straps 0.12 um wide every
-2.16 um, M6 straps 0.288 um wide every 4.32 um and M7 straps every 10.8 um. Resistances are the
-kit's per-length values scaled by width. We take one cut for every via up to V5 and four V6 cuts
-at each M6 and M7 crossing.
+um2), which the power run must confirm. The grid as built (``flow/pdn.tcl`` with
+``flow/config.mk``) has M5 straps 0.12 um wide every 5.4 um, M6 straps 0.288 um wide every 5.4 um
+and M7 straps 0.544 um wide every 10.8 um. Resistances are the kit's per-length values scaled by
+width. We take one cut for every via up to V5 and four V6 cuts at each M6 and M7 crossing. The
+figures below were first worked out for a denser grid (M5 every 2.16 um, M6 every 4.32 um) and then
+scaled to the built pitches: a rail or strap segment by its feed spacing squared and the strap
+pitch that sets its current, a via by the area that it feeds.
 
 .. list-table::
    :header-rows: 1
@@ -1010,29 +1013,29 @@ at each M6 and M7 crossing.
      - cells, 9 uA/um2
      - table macro, 18.1 uA/um2
    * - M1 and M2 rails between M5 straps
-     - 0.1
+     - 0.6
      - none
    * - vias M2 to M5 (cells), V4 onto the M4 pins (macro)
-     - 0.5
-     - 0.4
-   * - M5 straps between M6 straps
-     - 0.2
-     - 0.4
-   * - V5
+     - 1.3
      - 1.0
-     - 2.0
-   * - M6 straps between M7 straps
+   * - M5 straps between M6 straps
      - 0.8
-     - 1.5
+     - 1.6
+   * - V5
+     - 3.1
+     - 6.3
+   * - M6 straps between M7 straps
+     - 1.0
+     - 1.9
    * - V6
-     - 0.9
-     - 1.7
+     - 1.1
+     - 2.1
    * - total below the M7 pins
-     - 3.4
-     - 6.0
+     - 7.9
+     - 12.9
 
-We count the block's share of the drop from its M7 pins down, and both totals leave more than
-12 mV of the 18.9 mV. The drop along the M7 straps and
+We count the block's share of the drop from its M7 pins down, and both totals leave at least 6 mV
+of the 18.9 mV. The drop along the M7 straps and
 above them is the chip's, and the two add, so the chip must feed the M7 pins along their length
 (see the integration notes). The SRAM power is the specification's figure and its spread over the
 macro is assumed uniform, so these totals are estimates.
