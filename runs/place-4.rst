@@ -57,7 +57,25 @@ Checks
 * ``make early`` on the stitched database, as CI runs it, gives SIGNOFF PARTIAL with lock,
   placement, constrained, sdc and exceptions passed, in 3 min 2 s.
 
+Power grid estimate
+-------------------
+
+OpenROAD's own drop analysis on the placed database, with the M7 supply pins as sources, 4 mW set
+on each SRAM, an activity of 0.2 on every net and the clocks still ideal, read 53 mW in all::
+
+   Net VDD   Worstcase IR drop: 4.42e-03 V   Percentage drop  : 0.70 %
+   Net VSS   Worstcase IR drop: 7.47e-03 V   Percentage drop  : 1.19 %
+
+The limit is 3% at SS. The clock tree's power is not in this figure, so it is an estimate, and
+sign-off's drop check on the routed layout is the one that counts.
+
+Run time
+--------
+
 Global placement with legalization took 8.6 minutes, and the run from global placement to the
 picture 12.5 minutes. A trial with the timing-driven repairs kept virtual
 (``-keep_resize_below_overflow 0``) took 15.5 minutes and ended at -326 ps, so the flow keeps
-them. Hold, F2 and S timing, routing and IR drop are not judged at this stage.
+them. From a clean clone, ``make flow-gpl check-floorplan`` took 18 min 25 s on a machine that
+other runs kept at a load of about 10, with synthesis 5.5 minutes, floorplan to power grid 2
+minutes and global placement 9.8 minutes. Hold, F2 and S timing and routing are not judged at
+this stage.
