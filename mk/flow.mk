@@ -15,9 +15,12 @@ endif
 export SYNTH_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# CI places only through stitching, so the checks read that database unless
+# told otherwise, as in make early PLACED_ODB=build/flow/place.odb.
 PLACED_ODB ?= $(FLOW_DIR)/scan_stitch.odb
 
-.PHONY: synth floorplan place flow-gpl early check-floorplan flow-image
+.PHONY: synth floorplan place flow-gpl early check-floorplan
 
 synth: $(FLOW_DIR)/synth.v ## synthesis with Yosys and the cell count
 floorplan: $(FLOW_DIR)/pdn.odb ## outline, macros, scan flops, pins and power grid
@@ -50,7 +53,7 @@ FORCE:
 # STAGES
 $(FLOW_DIR)/synth.v: flow/synth.tcl $(FLOW_DIR)/synth.settings $(SYNTH_FILES)
 	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
-	@grep -E "Number of cells|Chip area" $(FLOW_DIR)/synth_stat.txt | tail -2
+	@grep -E " cells$$|Chip area" $(FLOW_DIR)/synth_stat.txt
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/macros.odb: $(FLOW_DIR)/floorplan.odb
