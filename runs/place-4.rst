@@ -49,6 +49,10 @@ The bank mux's first stage now meets by 11.1 ps. Only two endpoints fail::
 ``dac_sync`` gains the whole insertion delay once the tree is built. The lane-to-equalizer path
 is the next one to watch, and the lane select of the bank mux still has only 11 ps.
 
+The same database in F2 and S, still with ideal clocks, reads +30.4 ps and +580.3 ps of setup
+slack. The only hold misses at SS are the converter outputs (-47.9 ps on ``dac_data[27]`` in F2),
+which must leave 200 ps after the clock pin and will, once the tree adds its insertion delay.
+
 Checks
 ------
 
@@ -77,5 +81,5 @@ picture 12.5 minutes. A trial with the timing-driven repairs kept virtual
 (``-keep_resize_below_overflow 0``) took 15.5 minutes and ended at -326 ps, so the flow keeps
 them. From a clean clone, ``make flow-gpl check-floorplan`` took 18 min 25 s on a machine that
 other runs kept at a load of about 10, with synthesis 5.5 minutes, floorplan to power grid 2
-minutes and global placement 9.8 minutes. Hold, F2 and S timing and routing are not judged at
-this stage.
+minutes and global placement 9.8 minutes. Hold with a built tree, the FF corner and routing are
+not judged at this stage.
