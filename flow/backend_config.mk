@@ -29,4 +29,5 @@ export GRT_CONGESTION_ITERATIONS ?= 10
 export ROUTE_ITERATIONS ?= 64
 
 # FILL
-export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The filler placer matches each gap's implant, so every flavour is listed.
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

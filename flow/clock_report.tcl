@@ -26,10 +26,6 @@ read_db $database
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-set ::clock_tree_built 1
-read_constraints constraints/[string tolower $mode].sdc
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # Extracted once the layout is routed, else from global routes or from
 # placement, whichever the database holds.
@@ -43,6 +39,8 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef [file rootname $database]_clock_$mode.spef
+  read_spef [file rootname $database]_clock_$mode.spef
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
@@ -51,6 +49,9 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics placement
 }
+set ::clock_tree_built 1
+read_constraints constraints/[string tolower $mode].sdc
+set_propagated_clock [all_clocks]
 
 # SOURCE AND MUX
 switch $mode {

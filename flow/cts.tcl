@@ -279,10 +279,10 @@ detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the mode's
-# constraints are read again before repair.
+# constraints are read again, with the tree's wires estimated, before repair.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/f1.sdc
-estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
 
 # LEGALIZATION

@@ -23,11 +23,6 @@ read_liberty -corner fast $lib_dir/fakeram7_256x32.lib
 read_db $flow_dir/6_final.odb
 source $platform/setRC.tcl
 
-# TIMING SETUP
-set ::clock_tree_built 1
-read_constraints constraints/f1.sdc
-check_constraints
-set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
@@ -46,6 +41,14 @@ if {[file exists $signoff_dir/SS.spef] && [file exists $signoff_dir/FF.spef]} {
   read_spef -corner fast $flow_dir/7_eco_before.spef
   puts "eco: parasitics extracted here"
 }
+
+# TIMING SETUP
+# Read after the parasitics, because the port budgets are pinned to the
+# register nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints constraints/f1.sdc
+check_constraints
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

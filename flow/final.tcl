@@ -24,16 +24,19 @@ write_def $flow_dir/6_final.def
 write_verilog -remove_cells $physical_only $flow_dir/6_final.v
 
 # TIMING AT SS WITH EXTRACTED PARASITICS
-set ::clock_tree_built 1
-read_constraints constraints/f1.sdc
+# The constraints come after the parasitics, because their port budgets
+# are pinned to the register nearest the mean clock arrival.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
 read_spef $flow_dir/6_final.spef
+set ::clock_tree_built 1
+read_constraints constraints/f1.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/6_final_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $flow_dir/6_final_paths.txt
 report_design_area

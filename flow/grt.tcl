@@ -23,12 +23,6 @@ read_liberty -corner fast $lib_dir/fakeram7_256x32.lib
 read_db $flow_dir/4_cts.odb
 source $platform/setRC.tcl
 
-# TIMING SETUP
-set ::clock_tree_built 1
-read_constraints constraints/f1.sdc
-check_constraints
-set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
-
 # GLOBAL ROUTE
 set congestion_report $flow_dir/5_grt_congestion.rpt
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
@@ -36,8 +30,16 @@ set_global_routing_layer_adjustment M2-$::env(SIGNAL_TOP_LAYER) $::env(ROUTING_A
 pin_access
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion_report -verbose
 
-# ELECTRICAL REPAIR
+# TIMING SETUP
+# Port budgets are pinned to the register nearest the mean clock arrival
+# when the constraints are read, so they are read once the wires are known.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints constraints/f1.sdc
+check_constraints
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# ELECTRICAL REPAIR
 repair_design
 global_route -start_incremental
 detailed_placement
