@@ -124,8 +124,12 @@ Open points
 
 - Skew over every sink is 77.8 ps against the limit of 80, and one SRAM is 62.9 ps ahead against
   the 50 ps aimed at. The flop mean rose 16 ps after the SRAM levels were chosen, because the
-  buffers' long wires load the upper tree. 4d925dc reads the mean again at each level, and this
-  has not been run yet.
+  buffers' long wires load the upper tree. A second tree on the same placement (cts-2, at 4d925dc,
+  which reads the mean again at each level) still left the SRAMs 13.5 to 57.7 ps ahead and the
+  skew at 85.4 ps after repair, since one tree level is worth about 33 ps. 68fb279 aims at 25 ps
+  with 40 ps at most, and has not been run yet.
+- The tree builder's dummy loads were LVT and RVT inverters on clock nets. 68fb279 swaps them to
+  SLVT.
 - The tree runs 8 ps over the 200 ps that the plan gives it, and pin, mux and trunk take 36 ps
   less than their 120 ps. Insertion stays 58 ps inside the 350 ps limit.
 - Setup is 12.1 ps short after global route, and hold in S is not timed by the flow.

@@ -6,6 +6,7 @@ place-2,2026-12-20,d4af921,place,-19.3,-89.3,,,,13514,"scan_en buffered before r
 place-3,2026-12-20,9f0edc7,place,-28.9,-103.3,,,,13518,"SDC read by sign-off as written; early run passes; worst stage is the bank mux lane select"
 cts-1,2026-12-20,b596ddb,cts,-0.8,-2.4,9.8,,,13727,"copy of place-3; scripts with the legalization and 35/50 ps SRAM lead of 4d925dc; insertion 300.6 ps, skew 72.4 ps (F1, SS, placement estimate); 666 hold buffers, none on SRAM inputs"
 grt-1,2026-12-20,b596ddb,grt,-12.1,-47.4,10.2,0,,13754,"from cts-1; no overflow, M2 at 36.8%; insertion 292.0 ps, skew 77.8 ps (F1, SS, global route); worst path in u_interp"
+cts-2,2026-12-20,4d925dc,cts,-12.5,-16.3,9.8,,,13719,"copy of place-3 at 2 threads; flop mean read again at each SRAM level; SRAMs 13.5 to 57.7 ps ahead, skew 85.4 ps over the 80 ps limit (F1, SS, placement estimate)"
 place-4,2026-12-20,42750b5,place,-10.7,-17.7,,,,13519,"global placement legalized and its buffers connected before stitching; check-floorplan passes on CI's database"
 route-1,2026-12-20,4d925dc,route,,,,0,3,13754,"from grt-1; 3 Rect Only markers on the core_clk trunk at M5; 81 min at 8 threads"
 final-1,2026-12-20,0e142a5,final,-4.9,-11.0,0.3,,3,13754,"from route-1; F1 at SS with extracted RC, SDC read after the SPEF; insertion 271.0 ps, skew 72.4 ps; GDS written, sign-off not run"
