@@ -19,9 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. It is placed on its designed floorplan, and the clock tree and
-global route have been run on a copy of the placed design (runs/cts-1.rst). Detailed routing, GDS
-and the full `signoff` run in all three modes have not been recorded yet.
+The design is **not signed off**. It is placed on its designed floorplan (runs/place-4.rst). A copy
+of an earlier placement (place-3) has been taken through the clock tree, routing, fill and GDS
+(runs/cts-1.rst, runs/route-1.rst). That layout still has three router markers on the clock trunk,
+whose rule has been changed since, and the full `signoff` run in all three modes has not been made
+on it.
 
 Figures are from the runs named, on the commits given. Those from placement or global route rest
 on estimated parasitics, and all timing rests on the typical-only SRAM views, so they are
@@ -37,12 +39,13 @@ estimates until the routed design is signed off.
 | Cells after synthesis | about 50,000 | 52,309 with `EQ_TAPS` = 3 | runs/synth-eq3.rst |
 | Starting utilization, outline | 54%, 3:2 | 54.3%, 189.97 x 126.63 um core | runs/place-4.rst |
 | Placed setup slack, F1 at SS | within about 5% of the period | -10.7 ps (TNS -17.7 ps) | runs/place-4.rst, 42750b5 |
-| core_clk insertion delay, F1 at SS | at most 350 ps | 292.0 ps (estimate) | runs/cts-1.rst (grt-1), b596ddb |
-| core_clk skew, every sink | at most 80 ps | 77.8 ps (estimate) | runs/cts-1.rst (grt-1), b596ddb |
-| Global route overflow | none | 0 | runs/cts-1.rst (grt-1), b596ddb |
+| core_clk insertion delay, F1 at SS | at most 350 ps | 271.0 ps (extracted, flow's own report) | runs/route-1.rst (final-1), 0e142a5 |
+| core_clk skew, every sink | at most 80 ps | 72.4 ps (extracted, flow's own report) | runs/route-1.rst (final-1), 0e142a5 |
+| Routed setup and hold, F1 at SS | no negative slack | -4.9 ps setup, +0.3 ps hold (flow's own report) | runs/route-1.rst (final-1), 0e142a5 |
+| Global route overflow, router markers | none | 0 overflow, 3 markers on the trunk | runs/cts-1.rst, runs/route-1.rst |
 | SLVT share | at most 28% of cells | 0.01% at placement, before the clock tree | `make own-slvt` on the stitched netlist |
 | IR drop at SS | at most 3% a rail | not measured | |
-| Setup and hold in F1, F2 and S at SS, TT and FF | no negative slack | not measured on a routed design | |
+| Setup and hold in F1, F2 and S at SS, TT and FF | no negative slack | not yet judged by `signoff` | |
 
 Closed:
 
@@ -55,8 +58,12 @@ Closed:
 
 Open:
 
-- Detailed routing, fill, GDS and the ECO stage exist as scripts (flow/drt.tcl to flow/eco.tcl) but
-  have no recorded run, so extracted timing, hold, IR drop, DRC and LVS are unmeasured.
+- The routed layout of route-1 comes from a copy and has three markers, so the tree and route must
+  be run again from place-4 with the committed scripts. The ECO stage has not been run. IR drop,
+  DRC, LVS, power and timing at every corner and mode have not been judged by `signoff`.
+- LVT flops on the longest stages and at the converter outputs are not built (every flop is RVT).
+- The four-state reset check fails on the stitched netlist: five scan chains end on flops without
+  reset, so scan_out is unknown in functional mode.
 - The full sign-off run and the project's own sign-off scripts (`make own-checks`) on a final
   database.
 - Listed weaknesses of the testbench are in the comment block at the top of tb/awg_tb.sv.
