@@ -10,3 +10,4 @@ cts-2,2026-12-20,4d925dc,cts,-12.5,-16.3,9.8,,,13719,"copy of place-3 at 2 threa
 place-4,2026-12-20,42750b5,place,-10.7,-17.7,,,,13519,"global placement legalized and its buffers connected before stitching; check-floorplan passes on CI's database"
 route-1,2026-12-20,4d925dc,route,,,,0,3,13754,"from grt-1; 3 Rect Only markers on the core_clk trunk at M5; 81 min at 8 threads"
 final-1,2026-12-20,0e142a5,final,-4.9,-11.0,0.3,,3,13754,"from route-1; F1 at SS with extracted RC, SDC read after the SPEF; insertion 271.0 ps, skew 72.4 ps; GDS written, sign-off not run"
+signoff-final1,2026-12-20,0e142a5,signoff,-4.9,-11.0,-32.7,0,3,13754,"part of the sign-off command on final-1: clocks pass; setup F1/SS -4.9 ps; hold misses on scan_in[10] in F1/F2 and on S-mode crossings (-32.7 ps at FF); 3 Rect Only markers"
