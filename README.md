@@ -45,7 +45,8 @@ estimates until the routed design is signed off.
 | Global route overflow, router markers | none | 0 overflow, 3 markers on the trunk | runs/cts-1.rst, runs/route-1.rst |
 | SLVT share | at most 28% of cells | 0.01% at placement, before the clock tree | `make own-slvt` on the stitched netlist |
 | IR drop at SS | at most 3% a rail | not measured | |
-| Setup and hold in F1, F2 and S at SS, TT and FF | no negative slack | not yet judged by `signoff` | |
+| Setup and hold in F1, F2 and S at SS, TT and FF | no negative slack | setup -4.9 ps (F1/SS); hold -8.0 ps (F1, F2) and -32.7 ps (S) | runs/signoff-final1.rst, 0e142a5 |
+| Clock tree checks of `signoff` (built tree, slew, port skew) | pass | pass | runs/signoff-final1.rst, 0e142a5 |
 
 Closed:
 
