@@ -14,7 +14,10 @@ route: $(STAGES)/5_route.odb ## detailed route
 final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
 gds: $(STAGES)/6_final.gds ## GDS of the final layout
 eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds ## timing repair on the routed database, rerouted
-clock-report: $(CLOCK_DB) ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)
+# The report reads whatever database CLOCK_DB names and never rebuilds it,
+# so that a look at a finished layout cannot restart the flow.
+clock-report: ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)
+	@test -f $(CLOCK_DB) || { echo "clock-report: no $(CLOCK_DB)"; exit 1; }
 	for mode in F1 F2; do \
 	  CLOCK_DB=$(CLOCK_DB) MODE=$$mode $(OPENROAD) -log $(basename $(CLOCK_DB))_clock_$$mode.log flow/clock_report.tcl > /dev/null \
 	    || { tail -20 $(basename $(CLOCK_DB))_clock_$$mode.log; exit 1; }; \
