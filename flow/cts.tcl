@@ -300,4 +300,4 @@ report_unit_paths $flow_dir/4_cts_units.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/4_cts_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $flow_dir/4_cts_paths.txt
 
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_cts_f1.odb

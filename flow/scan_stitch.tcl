@@ -45,6 +45,8 @@ proc walk_key {inst} {
   return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 set lengths {}
 foreach entry $::env(SCAN_CHAINS) {
@@ -94,7 +96,16 @@ foreach entry $::env(SCAN_CHAINS) {
       odb::dbNet_destroy $old_net
       set old_net $input
     }
-    $port connect $previous
+    # Each scan_out is gated by scan_en, so that it stays low in functional
+    # mode, where the last flop of five chains has no reset.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set output [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $output
+    $port connect $output
 
     lappend lengths "$domain:[llength $members]"
     incr chain

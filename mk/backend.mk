@@ -8,7 +8,7 @@ CLOCK_DB ?= $(STAGES)/4_cts.odb
 
 .PHONY: cts grt route final gds eco clock-report
 
-cts: $(STAGES)/4_cts.odb ## clock trees, SRAM clock pins, setup and hold repair
+cts: $(STAGES)/4_cts.odb ## clock trees, SRAM clock pins, setup and hold repair in F1, hold repair in S
 grt: $(STAGES)/5_grt.odb ## global route with repair on its parasitics
 route: $(STAGES)/5_route.odb ## detailed route
 final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
@@ -40,8 +40,13 @@ $(OPENROAD) -log $(basename $@).log $(1) > /dev/null || { tail -20 $(basename $@
 @grep -E "^(cts|grt|route|final|eco):" $(basename $@).log || true
 endef
 
-$(STAGES)/4_cts.odb: flow/cts.tcl flow/common.tcl $(STAGES)/place.odb $(wildcard constraints/*.sdc) $(STAGES)/4_cts.settings
+# The tree and the F1 repair come first, then a session in scan mode
+# repairs the hold of paths between trees, which F1 sees as crossings.
+$(STAGES)/4_cts.odb: flow/cts.tcl flow/hold_mode.tcl flow/common.tcl $(STAGES)/place.odb $(wildcard constraints/*.sdc) $(STAGES)/4_cts.settings
 	$(call run_stage,flow/cts.tcl)
+	HOLD_MODE=S HOLD_INPUT=$(STAGES)/4_cts_f1.odb HOLD_OUTPUT=$@ $(OPENROAD) -log $(STAGES)/4_cts_s.log flow/hold_mode.tcl > /dev/null \
+	  || { tail -20 $(STAGES)/4_cts_s.log; exit 1; }
+	@grep -E "^hold:" $(STAGES)/4_cts_s.log
 
 $(STAGES)/5_grt.odb: flow/grt.tcl flow/common.tcl $(STAGES)/4_cts.odb $(wildcard constraints/*.sdc) $(STAGES)/5_grt.settings
 	$(call run_stage,flow/grt.tcl)

@@ -1,5 +1,5 @@
 # SIGN-OFF
-# Rebuilds every stage that is out of date, up to the final layout, then runs
+# Rebuilds every stage that is out of date, up to the ECO's layout, then runs
 # the sign-off command in every mode and corner and the project's own checks.
 # The command's verdict and the own checks are both reported; either failing
 # fails the target.
@@ -7,7 +7,7 @@
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff signoff-only
-signoff: final ## the whole flow to GDS, then sign-off and the own checks
+signoff: eco ## the whole flow to GDS and the ECO, then sign-off and the own checks
 	$(MAKE) --no-print-directory signoff-only
 
 signoff-only: ## sign-off and the own checks on the layout as it stands

@@ -255,7 +255,7 @@ for name, (x, y) in positions.items():
 
 # SCAN CHAINS
 def reach(net):
-    """Scan inputs and ports fed by a net, through any buffers on the way."""
+    """Scan inputs and ports fed by a net, through buffers and the scan_out gates."""
     scan_inputs, ports, nets = [], set(), [net]
     while nets:
         current = nets.pop()
@@ -267,7 +267,7 @@ def reach(net):
             master = inst.getMaster().getName()
             if master.startswith("SDFH") and load.getMTerm().getName() == "SI":
                 scan_inputs.append(inst)
-            elif BUFFERS.match(master):
+            elif BUFFERS.match(master) or (inst.getName().startswith("scan_out_gate_") and load.getMTerm().getName() == "A"):
                 output = next(term for term in inst.getITerms() if term.isOutputSignal())
                 if output.getNet() is not None:
                     nets.append(output.getNet())

@@ -13,6 +13,7 @@ PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 # CHAIN STAGES
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
+AND_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 
 # Clock-to-Q of every sequential cell model, so that a zero-delay clock tree
@@ -321,7 +322,7 @@ def trace_chain(connectivity, chain):
             flops.append(name)
             inversions += pin == "QN"
             net = connectivity.pin_net(name, "SI")
-        elif BUFFER.match(master):
+        elif BUFFER.match(master) or (name.startswith("scan_out_gate_") and AND_GATE.match(master)):
             net = connectivity.pin_net(name, "A")
         elif INVERTER.match(master):
             inversions += 1
