@@ -20,34 +20,30 @@ foreach tag {LVT RVT SLVT} {
 read_liberty -corner fast $lib_dir/fakeram_256x64.lib
 read_liberty -corner fast $lib_dir/fakeram7_256x32.lib
 
-read_db $flow_dir/6_final.odb
+# One round repairs one mode: scan mode first, for hold between trees, then
+# F1 for setup and hold, so that the binding mode has the last word.
+set mode $::env(ECO_MODE)
+read_db $flow_dir/$::env(ECO_INPUT).odb
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
-# Sign-off's own extraction is used where a run has left it, else the
-# layout is extracted here with the platform's rules for both corners.
+# The layout is extracted here with the platform's rules for both corners.
 define_process_corner -ext_model_index 0 X
-set signoff_dir [file dirname $flow_dir]/signoff/awg/parasitics
-if {[file exists $signoff_dir/SS.spef] && [file exists $signoff_dir/FF.spef]} {
-  read_spef -corner slow $signoff_dir/SS.spef
-  read_spef -corner fast $signoff_dir/FF.spef
-  puts "eco: parasitics from $signoff_dir"
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/7_eco_before.spef
-  read_spef -corner slow $flow_dir/7_eco_before.spef
-  read_spef -corner fast $flow_dir/7_eco_before.spef
-  puts "eco: parasitics extracted here"
-}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/$::env(ECO_OUTPUT)_before.spef
+read_spef -corner slow $flow_dir/$::env(ECO_OUTPUT)_before.spef
+read_spef -corner fast $flow_dir/$::env(ECO_OUTPUT)_before.spef
 
 # TIMING SETUP
 # Read after the parasitics, because the port budgets are pinned to the
-# register nearest the mean clock arrival.
+# register nearest the mean clock arrival. Registers behind a clock gate
+# whose test enable is tied get no clock edge in this timer, so scan mode
+# leaves endpoints unconstrained here.
 set ::clock_tree_built 1
-read_constraints constraints/f1.sdc
-check_constraints
+read_constraints constraints/[string tolower $mode].sdc
+check_constraints [expr {$mode ne "S"}]
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 report_worst_slack -max
 report_worst_slack -min
@@ -63,8 +59,12 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
+if {$mode eq "S"} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
+} else {
+  repair_design
+  repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
+}
 
 # LEGALIZATION
 # Untouched cells are locked, so that only new and resized cells move.
@@ -104,11 +104,11 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+puts "eco: $mode, $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to reroute"
+global_route -end_incremental -congestion_report_file $flow_dir/$::env(ECO_OUTPUT)_congestion.rpt
 
 # DETAILED ROUTE
-set drc_report $flow_dir/7_eco_drc.rpt
+set drc_report $flow_dir/$::env(ECO_OUTPUT)_drc.rpt
 detailed_route \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $drc_report \
@@ -134,15 +134,15 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_db $flow_dir/7_eco.odb
-write_def $flow_dir/7_eco.def
-write_verilog -remove_cells $physical_only $flow_dir/7_eco.v
+write_db $flow_dir/$::env(ECO_OUTPUT).odb
+write_def $flow_dir/$::env(ECO_OUTPUT).def
+write_verilog -remove_cells $physical_only $flow_dir/$::env(ECO_OUTPUT).v
 
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/7_eco.spef
-read_spef -corner slow $flow_dir/7_eco.spef
-read_spef -corner fast $flow_dir/7_eco.spef
+write_spef $flow_dir/$::env(ECO_OUTPUT).spef
+read_spef -corner slow $flow_dir/$::env(ECO_OUTPUT).spef
+read_spef -corner fast $flow_dir/$::env(ECO_OUTPUT).spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

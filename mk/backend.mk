@@ -13,7 +13,7 @@ grt: $(STAGES)/5_grt.odb ## global route with repair on its parasitics
 route: $(STAGES)/5_route.odb ## detailed route
 final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
 gds: $(STAGES)/6_final.gds ## GDS of the final layout
-eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds ## timing repair on the routed database, rerouted
+eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds ## timing repair on the routed database in S, then in F1, rerouted
 # The report reads whatever database CLOCK_DB names and never rebuilds it,
 # so that a look at a finished layout cannot restart the flow.
 clock-report: ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)
@@ -58,9 +58,14 @@ $(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v &: flow/final.tc
     $(STAGES)/5_route.odb $(wildcard constraints/*.sdc) $(STAGES)/6_final.settings
 	$(call run_stage,flow/final.tcl)
 
-$(STAGES)/7_eco.odb $(STAGES)/7_eco.def $(STAGES)/7_eco.v &: flow/eco.tcl flow/fill.tcl flow/common.tcl \
+# The ECO runs a round in scan mode on the final layout, then one in F1.
+$(STAGES)/7_eco_s.odb: flow/eco.tcl flow/fill.tcl flow/common.tcl \
     $(STAGES)/6_final.odb $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
-	$(call run_stage,flow/eco.tcl)
+	ECO_MODE=S ECO_INPUT=6_final ECO_OUTPUT=7_eco_s $(call run_stage,flow/eco.tcl)
+
+$(STAGES)/7_eco.odb $(STAGES)/7_eco.def $(STAGES)/7_eco.v &: flow/eco.tcl flow/fill.tcl flow/common.tcl \
+    $(STAGES)/7_eco_s.odb $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
+	ECO_MODE=F1 ECO_INPUT=7_eco_s ECO_OUTPUT=7_eco $(call run_stage,flow/eco.tcl)
 
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, where
