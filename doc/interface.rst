@@ -163,7 +163,7 @@ this note refers to its sections by title.
      - out
      - 16
      - scan_clk
-     - chain outputs
+     - chain outputs, low while ``scan_en`` is 0
 
 ``dac_sync`` is timed as a synchronous port and registered at the port. It is not synchronized,
 so it must meet the port timing below.

@@ -480,7 +480,14 @@ dead PLL, described under `Resets`_.
 
 In S the reset synchronizers hold their domains released, and every SRAM is disabled while
 ``scan_en`` is 1 because address and write strobe toggle at random during the shift.
-``scan_out`` is tied low in the RTL and driven by the chains that the flow stitches.
+``scan_out`` is tied low in the RTL and driven by the chains that the flow stitches. The flow
+gates each ``scan_out`` with ``scan_en``, so the port is low in F1 and F2, where five chains end on
+flops without reset.
+
+In S every tree carries scan_clk, so the functional paths between the core, stream and AHB trees,
+which are crossings in F1 and F2, become single-clock paths with hold checks. The scan flops' data
+pins keep their hold checks while ``scan_en`` is 1. The flow therefore repairs hold in S after the
+clock tree and again in the ECO, besides F1.
 
 Resets
 ======

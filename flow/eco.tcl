@@ -29,12 +29,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
-# The layout is extracted here with the platform's rules for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/$::env(ECO_OUTPUT)_before.spef
-read_spef -corner slow $flow_dir/$::env(ECO_OUTPUT)_before.spef
-read_spef -corner fast $flow_dir/$::env(ECO_OUTPUT)_before.spef
+# The stage before wrote its SPEF after its database. Extracting here would
+# drop the router's patches from the block, and the router would then find
+# violations on every net.
+read_spef -corner slow $flow_dir/$::env(ECO_INPUT).spef
+read_spef -corner fast $flow_dir/$::env(ECO_INPUT).spef
 
 # TIMING SETUP
 # Read after the parasitics, because the port budgets are pinned to the
@@ -139,6 +138,7 @@ write_def $flow_dir/$::env(ECO_OUTPUT).def
 write_verilog -remove_cells $physical_only $flow_dir/$::env(ECO_OUTPUT).v
 
 # TIMING AFTER THE ECO
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/$::env(ECO_OUTPUT).spef
 read_spef -corner slow $flow_dir/$::env(ECO_OUTPUT).spef

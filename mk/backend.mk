@@ -54,12 +54,12 @@ $(STAGES)/5_grt.odb: flow/grt.tcl flow/common.tcl $(STAGES)/4_cts.odb $(wildcard
 $(STAGES)/5_route.odb: flow/drt.tcl flow/common.tcl $(STAGES)/5_grt.odb $(STAGES)/5_route.settings
 	$(call run_stage,flow/drt.tcl)
 
-$(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v &: flow/final.tcl flow/fill.tcl flow/common.tcl \
+$(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v $(STAGES)/6_final.spef &: flow/final.tcl flow/fill.tcl flow/common.tcl \
     $(STAGES)/5_route.odb $(wildcard constraints/*.sdc) $(STAGES)/6_final.settings
 	$(call run_stage,flow/final.tcl)
 
 # The ECO runs a round in scan mode on the final layout, then one in F1.
-$(STAGES)/7_eco_s.odb: flow/eco.tcl flow/fill.tcl flow/common.tcl \
+$(STAGES)/7_eco_s.odb $(STAGES)/7_eco_s.spef &: flow/eco.tcl flow/fill.tcl flow/common.tcl \
     $(STAGES)/6_final.odb $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
 	ECO_MODE=S ECO_INPUT=6_final ECO_OUTPUT=7_eco_s $(call run_stage,flow/eco.tcl)
 
