@@ -51,10 +51,18 @@ hierarchy -check -top awg_top
 yosys proc
 setattr -set awg_register 1 t:$*dff* %co:+\[Q\] w:* %i
 
+# Equal registers are not merged, so that every register of the RTL keeps a
+# flop of its own. The RTL copies some registers on purpose, to share out
+# their load, and the proof of the netlist against the RTL pairs registers
+# by name. The mark is taken off once mapping is done, so that registers
+# that nothing reads still go.
+setattr -set keep 1 t:$*dff*
+
 # GENERIC SYNTHESIS
 # Kogge-Stone carry lookahead in place of the kit's full-adder cells, which
 # are slow at SS. ABC is left out here and run once below with the kit.
-synth -flatten -top awg_top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# State machines keep the encoding of the RTL, for the same proof.
+synth -flatten -nofsm -top awg_top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
 
@@ -76,6 +84,7 @@ close $handle
 abc -script $::env(ABC_SCRIPT) {*}$logic_libs {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS)
 
 # NETLIST CLEAN-UP
+setattr -unset keep t:DFF*
 splitnets
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_$::env(FLOP_VT) H -locell TIELOx1_ASAP7_75t_$::env(FLOP_VT) L
