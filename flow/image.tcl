@@ -1,4 +1,5 @@
-read_db $::env(FLOW_DIR)/place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $::env(FLOW_DIR)/$stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,5 +11,5 @@ gui::set_display_controls "Misc/Instances/*" visible false
 
 # save_image fails without an explicit area when run offscreen.
 save_image -width 800 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  $::env(FLOW_DIR)/place.png
+  $::env(FLOW_DIR)/$stage.png
 exit

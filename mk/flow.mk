@@ -69,8 +69,9 @@ $(FLOW_DIR)/%.odb: flow/%.tcl flow/common.tcl $(FLOW_DIR)/%.settings
 	@grep -E "^(floorplan|scan|pins):|^(wns|tns|worst slack)" $(FLOW_DIR)/$*.log || true
 
 # LAYOUT PICTURE
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen timeout 300 openroad -no_init -no_splash -gui -log $(FLOW_DIR)/image.log flow/image.tcl > /dev/null 2>&1
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/image.tcl
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui -log $(FLOW_DIR)/$*_image.log flow/image.tcl > /dev/null 2>&1
+	@test -f $@ || { echo "no picture of $*"; exit 1; }
 
 # CHECKS ON THE PLACED DESIGN
 early: $(PLACED_ODB) ## signoff's early run on the placed database
