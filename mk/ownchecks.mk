@@ -12,7 +12,7 @@ OWN_SPEF ?= $(OWN_EXTRACTED)
 OWN_FLOORPLAN_DB ?= $(OWN_FLOW_DIR)/scan_swap.odb
 OWN_UTILIZATION_PCT ?= 54
 OWN_THREADS ?= 2
-OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-slvt own-clock own-outline own-utilization
+OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-slvt own-clock own-outline own-utilization own-mux
 OWN_TIMEOUT ?= 3600
 OWN_OPENROAD := timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
 
@@ -49,6 +49,9 @@ own-outline: ## outline ratio of OWN_DB
 own-utilization: ## starting utilization, on the first database with scan flops
 	$(PYTHON) scripts/check_outline.py $(OWN_FLOORPLAN_DB) --utilization $(OWN_UTILIZATION_PCT) --out $(OWN_DIR)/outline
 
+own-mux: ## the clock mux bench
+	$(MAKE) --no-print-directory mux-bench
+
 # PARASITICS
 # Unless a SPEF is given, the database is extracted here with the kit's one
 # set of rules. The flow's stages are never made from these targets, so a
@@ -72,7 +75,7 @@ own-spef:
 # Each check is given one bad input, made here from the final design, and
 # must fail on it for the reason that the fault was made for.
 OWN_FAULTS := $(OWN_DIR)/faults
-OWN_FAULT_CHECKS := own-fault-scan own-fault-reset own-fault-slvt own-fault-clock own-fault-outline
+OWN_FAULT_CHECKS := own-fault-scan own-fault-reset own-fault-slvt own-fault-clock own-fault-outline own-fault-mux
 
 .PHONY: $(OWN_FAULT_CHECKS)
 
@@ -132,3 +135,16 @@ own-fault-outline:
 	! cmp -s $(OWN_FAULTS)/square.def $(OWN_FAULTS)/final.def
 	! $(PYTHON) scripts/check_outline.py $(OWN_FAULTS)/square.def > $(OWN_FAULTS)/outline.log 2>&1
 	grep -E 'die .* ratio' $(OWN_FAULTS)/outline.log
+
+# The mux's enables follow the select without the interlock, in a copy of
+# its RTL.
+own-fault-mux: $(KIT_MODELS)
+	rm -rf $(OWN_FAULTS)/mux
+	mkdir -p $(OWN_FAULTS)/mux
+	cp --parents $(MUX_RTL) tb/awg_clock_mux_tb.sv $(OWN_FAULTS)/mux
+	patch -s -d $(OWN_FAULTS)/mux -p1 < tests/faults/mux_no_interlock.patch
+	iverilog -g2012 -o $(OWN_FAULTS)/mux/bench.vvp -s awg_clock_mux_tb \
+	  $(addprefix $(OWN_FAULTS)/mux/,tb/awg_clock_mux_tb.sv $(MUX_RTL)) $(KIT_MODELS)
+	vvp -n $(OWN_FAULTS)/mux/bench.vvp +seed=$(MUX_SEED) > $(OWN_FAULTS)/mux/bench.log 2>&1 || true
+	grep -m 3 -E '^ERROR' $(OWN_FAULTS)/mux/bench.log
+	grep -qx 'BENCH FAIL' $(OWN_FAULTS)/mux/bench.log
