@@ -1,17 +1,19 @@
-# SIGN-OFF
-# Rebuilds every stage that is out of date, up to the ECO's layout, then runs
-# the sign-off command in every mode and corner and the project's own checks.
-# The command's verdict and the own checks are both reported; either failing
-# fails the target.
+# SIGNOFF
+# Rebuilds every stage that is out of date, up to the final layout, then runs
+# the sign-off command in every mode and corner and the project's own checks
+# on it. The command's verdict and the own checks are both reported; either
+# failing fails the target. The ECO's layout is judged with
+# make eco signoff-only SIGNOFF_STAGE=7_eco.
 
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_STAGE ?= 6_final
 
 .PHONY: signoff signoff-only
-signoff: eco ## the whole flow to GDS and the ECO, then sign-off and the own checks
+signoff: final ## the whole flow to GDS, then sign-off and the own checks
 	$(MAKE) --no-print-directory signoff-only
 
-signoff-only: ## sign-off and the own checks on the layout as it stands
+signoff-only: ## sign-off and the own checks on the layout as it stands (SIGNOFF_STAGE picks it)
 	@status=0; \
-	signoff run signoff/awg.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/awg.toml -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@ include = "signoff/awg.limits.toml"
 design = "design.json"
 
 [vars]
-stage = "7_eco"
+stage = "6_final"
 
 [files]
 synth = "build/flow/synth.v"
