@@ -31,3 +31,9 @@ export ROUTE_ITERATIONS ?= 64
 # FILL
 # The filler placer matches each gap's implant, so every flavour is listed.
 export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ECO
+# Cells are only swapped for another flavour of the same footprint, with a
+# margin for the gap between the flow's extraction and sign-off's.
+export ECO_MOVES ?= vt_swap
+export ECO_SETUP_MARGIN_PS ?= 5

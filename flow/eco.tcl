@@ -20,29 +20,19 @@ foreach tag {LVT RVT SLVT} {
 read_liberty -corner fast $lib_dir/fakeram_256x64.lib
 read_liberty -corner fast $lib_dir/fakeram7_256x32.lib
 
-# One round repairs one mode: scan mode first, for hold between trees, then
-# F1 for setup and hold, so that the binding mode has the last word.
-set mode $::env(ECO_MODE)
-read_db $flow_dir/$::env(ECO_INPUT).odb
+read_db $flow_dir/6_final.odb
 source $platform/setRC.tcl
 
-set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
-
 # PARASITICS
-# The stage before wrote its SPEF after its database. Extracting here would
-# drop the router's patches from the block, and the router would then find
-# violations on every net.
-read_spef -corner slow $flow_dir/$::env(ECO_INPUT).spef
-read_spef -corner fast $flow_dir/$::env(ECO_INPUT).spef
+# final.tcl wrote its SPEF after the database. No wire changes here, so it
+# stays true of the layout.
+read_spef -corner slow $flow_dir/6_final.spef
+read_spef -corner fast $flow_dir/6_final.spef
 
 # TIMING SETUP
-# Read after the parasitics, because the port budgets are pinned to the
-# register nearest the mean clock arrival. Registers behind a clock gate
-# whose test enable is tied get no clock edge in this timer, so scan mode
-# leaves endpoints unconstrained here.
 set ::clock_tree_built 1
-read_constraints constraints/[string tolower $mode].sdc
-check_constraints [expr {$mode ne "S"}]
+read_constraints constraints/f1.sdc
+check_constraints
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 report_worst_slack -max
 report_worst_slack -min
@@ -52,77 +42,43 @@ report_tns
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
 }
 
-# REPAIR
-remove_fillers
+# THRESHOLD SWAPS
+# A rerouted ECO did not converge on this block (runs/eco-1.rst), so the
+# ECO only swaps cells for another flavour of the same footprint. Every pin
+# stays where it is, and the routing, fill and parasitics stand. The global
+# router is opened around the swaps only because the resizer crashes in its
+# callback otherwise. It writes no detailed wires.
+set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
-if {$mode eq "S"} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
-} else {
-  repair_design
-  repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence $::env(ECO_MOVES)
+global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
 
-# LEGALIZATION
-# Untouched cells are locked, so that only new and resized cells move.
-set locked {}
+# CHECK THAT ONLY MASTERS CHANGED
+set swapped 0
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $before $name]} {
+    lappend moved "$name is new"
+    continue
+  }
+  set master [$inst getMaster]
+  lassign [dict get $before $name] old_master location orient width height
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] || $width != [$master getWidth] || $height != [$master getHeight]} {
+    lappend moved "$name moved or changed footprint"
+  }
+  if {$old_master ne [$master getName]} {
+    incr swapped
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {[llength $moved] || [llength [$block getInsts]] != [dict size $before]} {
+  error "the ECO changed more than masters: [lrange $moved 0 9]"
 }
-check_placement -verbose
-
-# WIRES TO REROUTE
-# Every net on a cell that is new, resized or moved loses its wires, so that
-# the router rebuilds it from the new pins.
-set changed_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $mode, $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $flow_dir/$::env(ECO_OUTPUT)_congestion.rpt
-
-# DETAILED ROUTE
-set drc_report $flow_dir/$::env(ECO_OUTPUT)_drc.rpt
-detailed_route \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -output_drc $drc_report \
-  -verbose 1
-if {![design_is_routed]} {
-  error "some nets are left unrouted after the ECO"
-}
-set handle [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco: $violations router violations left"
-
-source flow/fill.tcl
-global_connect
-check_supplies
+puts "eco: $swapped cells swapped to another flavour, no cell moved or added"
 
 # NEW FINAL LAYOUT
 set physical_only {}
@@ -133,17 +89,15 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_db $flow_dir/$::env(ECO_OUTPUT).odb
-write_def $flow_dir/$::env(ECO_OUTPUT).def
-write_verilog -remove_cells $physical_only $flow_dir/$::env(ECO_OUTPUT).v
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog -remove_cells $physical_only $flow_dir/7_eco.v
+file copy -force $flow_dir/6_final.spef $flow_dir/7_eco.spef
 
 # TIMING AFTER THE ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/$::env(ECO_OUTPUT).spef
-read_spef -corner slow $flow_dir/$::env(ECO_OUTPUT).spef
-read_spef -corner fast $flow_dir/$::env(ECO_OUTPUT).spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/7_eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $flow_dir/7_eco_paths.txt

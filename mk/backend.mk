@@ -13,7 +13,7 @@ grt: $(STAGES)/5_grt.odb ## global route with repair on its parasitics
 route: $(STAGES)/5_route.odb ## detailed route
 final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
 gds: $(STAGES)/6_final.gds ## GDS of the final layout
-eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds $(STAGES)/7_eco.png ## timing repair on the routed database in S, then in F1, rerouted
+eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds $(STAGES)/7_eco.png ## setup repair on the routed database by threshold swaps, with no new wires
 # The report reads whatever database CLOCK_DB names and never rebuilds it,
 # so that a look at a finished layout cannot restart the flow.
 clock-report: ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)
@@ -30,7 +30,7 @@ SETTINGS_4_cts := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAME
 SETTINGS_5_grt := CLOCK_LAYERS ROUTING_ADJUSTMENT GRT_CONGESTION_ITERATIONS SETUP_MARGIN_PS HOLD_MARGIN_PS SIGNAL_TOP_LAYER DONT_USE_CELLS
 SETTINGS_5_route := ROUTE_ITERATIONS SIGNAL_TOP_LAYER CLOCK_LAYERS
 SETTINGS_6_final := FILL_CELLS
-SETTINGS_7_eco := CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ITERATIONS FILL_CELLS DONT_USE_CELLS
+SETTINGS_7_eco := CLOCK_LAYERS SIGNAL_TOP_LAYER ECO_SETUP_MARGIN_PS ECO_MOVES DONT_USE_CELLS
 
 # STAGES
 # Each stage reads the database of the one before from $(STAGES) and writes
@@ -58,14 +58,9 @@ $(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v $(STAGES)/6_fina
     $(STAGES)/5_route.odb $(wildcard constraints/*.sdc) $(STAGES)/6_final.settings
 	$(call run_stage,flow/final.tcl)
 
-# The ECO runs a round in scan mode on the final layout, then one in F1.
-$(STAGES)/7_eco_s.odb $(STAGES)/7_eco_s.spef &: flow/eco.tcl flow/fill.tcl flow/common.tcl \
-    $(STAGES)/6_final.odb $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
-	ECO_MODE=S ECO_INPUT=6_final ECO_OUTPUT=7_eco_s $(call run_stage,flow/eco.tcl)
-
-$(STAGES)/7_eco.odb $(STAGES)/7_eco.def $(STAGES)/7_eco.v &: flow/eco.tcl flow/fill.tcl flow/common.tcl \
-    $(STAGES)/7_eco_s.odb $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
-	ECO_MODE=F1 ECO_INPUT=7_eco_s ECO_OUTPUT=7_eco $(call run_stage,flow/eco.tcl)
+$(STAGES)/7_eco.odb $(STAGES)/7_eco.def $(STAGES)/7_eco.v $(STAGES)/7_eco.spef &: flow/eco.tcl flow/common.tcl \
+    $(STAGES)/6_final.odb $(STAGES)/6_final.spef $(wildcard constraints/*.sdc) $(STAGES)/7_eco.settings
+	$(call run_stage,flow/eco.tcl)
 
 # GDS
 # The technology file lists the LEFs relative to the DEF's folder, where

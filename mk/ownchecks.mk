@@ -1,10 +1,10 @@
 # PROJECT CHECKS BEYOND SIGN-OFF
 # The final design is checked unless other paths are given, as in
-# make own-checks OWN_STAGE=7_eco.
+# make own-checks OWN_STAGE=6_final.
 
 OWN_DIR := $(BUILD)/ownchecks
 OWN_FLOW_DIR ?= $(BUILD)/flow
-OWN_STAGE ?= 6_final
+OWN_STAGE ?= 7_eco
 OWN_DB ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).odb
 OWN_NETLIST ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).v
 OWN_EXTRACTED = $(OWN_DIR)/$(basename $(notdir $(OWN_DB))).spef

@@ -1,15 +1,15 @@
 # SIGNOFF
-# Rebuilds every stage that is out of date, up to the final layout, then runs
+# Rebuilds every stage that is out of date, up to the ECO's layout, then runs
 # the sign-off command in every mode and corner and the project's own checks
 # on it. The command's verdict and the own checks are both reported; either
-# failing fails the target. The ECO's layout is judged with
-# make eco signoff-only SIGNOFF_STAGE=7_eco.
+# failing fails the target. Another layout is judged with, for example,
+# make signoff-only SIGNOFF_STAGE=6_final.
 
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_STAGE ?= 6_final
+SIGNOFF_STAGE ?= 7_eco
 
 .PHONY: signoff signoff-only
-signoff: final ## the whole flow to GDS, then sign-off and the own checks
+signoff: eco ## the whole flow to GDS and the ECO, then sign-off and the own checks
 	$(MAKE) --no-print-directory signoff-only
 
 signoff-only: ## sign-off and the own checks on the layout as it stands (SIGNOFF_STAGE picks it)

@@ -2,7 +2,7 @@ include = "signoff/awg.limits.toml"
 design = "design.json"
 
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/flow/synth.v"
