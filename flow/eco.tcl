@@ -50,12 +50,24 @@ foreach inst [$block getInsts] {
 # A rerouted ECO did not converge on this block (runs/eco-1.rst), so the
 # ECO only swaps cells for another flavour of the same footprint. Every pin
 # stays where it is, and the routing, fill and parasitics stand. The global
-# router is opened around the swaps only because the resizer crashes in its
-# callback otherwise. It writes no detailed wires.
+# router's incremental mode is opened, because the resizer crashes in its
+# callback otherwise. That callback destroys the wires of every net on a
+# swapped cell, so the wires are detached from their nets for the swaps and
+# attached again after them.
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_detach $wire
+    lappend held $wire $net
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence $::env(ECO_MOVES)
-global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+foreach {wire net} $held {
+  odb::dbWire_attach $wire $net
+}
 
 # CHECK THAT ONLY MASTERS CHANGED
 set swapped 0
@@ -78,7 +90,16 @@ foreach inst [$block getInsts] {
 if {[llength $moved] || [llength [$block getInsts]] != [dict size $before]} {
   error "the ECO changed more than masters: [lrange $moved 0 9]"
 }
-puts "eco: $swapped cells swapped to another flavour, no cell moved or added"
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets lost their wires: [lrange $unrouted 0 9]"
+}
+puts "eco: $swapped cells swapped to another flavour, no cell moved or added, no wire lost"
 
 # NEW FINAL LAYOUT
 set physical_only {}

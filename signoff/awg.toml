@@ -51,8 +51,8 @@ reason = "each reset is released through an awg_reset_sync chain in every domain
 # STREAM FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stream_rx.write_gray[*]_reg", "u_stream_rx.write_binary[4]_reg", "u_stream_rx.read_gray[*]_reg", "u_stream_rx.read_binary[4]_reg"]
-reason = "Gray pointers of the 16-word stream FIFO; synthesis merges each top Gray bit with the equal bit of the binary count"
+from = ["u_stream_rx.write_gray[*]_reg", "u_stream_rx.read_gray[*]_reg"]
+reason = "Gray pointers of the 16-word stream FIFO"
 
 [[crossing]]
 scheme = "qualified"
