@@ -81,8 +81,6 @@ set_false_path -hold -from [get_ports s_aresetn]
 # paths are ordinary single-clock paths there and keep their checks.
 if {$core_clock ne $stream_clock} {
   # STREAM FIFO CROSSINGS
-  # The pointers are named by clock, because synthesis merges each top Gray
-  # bit with the equal bit of the binary count.
   set pointer_bound [expr {min($core_period, $stream_period)}]
   set write_pointer_sync [get_cells u_stream_rx.u_write_gray_sync.stage1*]
   set read_pointer_sync [get_cells u_stream_rx.u_read_gray_sync.stage1*]

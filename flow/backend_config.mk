@@ -18,6 +18,9 @@ export SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_SL
 # extracted wires.
 export SETUP_MARGIN_PS ?= 0
 export HOLD_MARGIN_PS ?= 10
+# Scan mode is repaired for hold with a wider margin, because build-1 missed
+# its hold by up to 4 ps after routing at 10 ps, and its setup has 5 ns.
+export TEST_HOLD_MARGIN_PS ?= 20
 
 # GLOBAL ROUTE
 # Ten rounds of rip-up cleared the overflow as well as the default fifty, in

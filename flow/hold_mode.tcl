@@ -44,7 +44,7 @@ report_worst_slack -min
 # Only new cells move, so that the F1 repair before it stands.
 set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN_PS) -skip_gate_cloning
 set locked {}
 foreach name $before {
   set inst [$block findInst $name]

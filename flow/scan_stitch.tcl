@@ -46,6 +46,7 @@ proc walk_key {inst} {
 }
 
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 set lengths {}
@@ -97,14 +98,22 @@ foreach entry $::env(SCAN_CHAINS) {
       set old_net $input
     }
     # Each scan_out is gated by scan_en, so that it stays low in functional
-    # mode, where the last flop of five chains has no reset.
+    # mode, where the last flop of five chains has no reset. A buffer drives
+    # the port, as at every other output.
+    set location [[lindex $members end] getLocation]
     set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setLocation {*}$location
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    set output [odb::dbNet_create $block scan_out_gated_$chain]
-    [$gate findITerm Y] connect $output
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set output [odb::dbNet_create $block scan_out_port_$chain]
+    [$buffer findITerm Y] connect $output
     $port connect $output
 
     lappend lengths "$domain:[llength $members]"
