@@ -11,3 +11,13 @@ place-4,2026-12-20,42750b5,place,-10.7,-17.7,,,,13519,"global placement legalize
 route-1,2026-12-20,4d925dc,route,,,,0,3,13754,"from grt-1; 3 Rect Only markers on the core_clk trunk at M5; 81 min at 8 threads"
 final-1,2026-12-20,0e142a5,final,-4.9,-11.0,0.3,,3,13754,"from route-1; F1 at SS with extracted RC, SDC read after the SPEF; insertion 271.0 ps, skew 72.4 ps; GDS written, sign-off not run"
 signoff-final1,2026-12-20,0e142a5,signoff,-4.9,-11.0,-32.7,0,3,13754,"part of the sign-off command on final-1: clocks pass; setup F1/SS -4.9 ps; hold misses on scan_in[10] in F1/F2 and on S-mode crossings (-32.7 ps at FF); 3 Rect Only markers"
+signoff-final1-full,2026-12-21,327a5ef,signoff,-4.9,-11.0,-32.7,0,3,13754,"every check on final-1: fails slack, routing (the 3 trunk markers) and rtl (merged registers, re-encoded state machine); lvs, drc, ir (1.94%) and power pass"
+eco-1,2026-12-21,5e4dbe8,eco,,,,,,,"rerouted ECO rounds tried on final-1: 176 to 612 router violations that later passes did not clear; stopped, replaced by threshold swaps"
+synth-2,2026-12-21,f59d631,synth,,,,,,12543.3,"build-1: registers kept apart and state machines in RTL encoding; 52460 instances, 5702 flops; rtl check passes on its floorplan"
+place-5,2026-12-21,f59d631,place,-30.2,-43.3,,,,13542,"build-1; worst path a scan input in the accumulator"
+cts-3,2026-12-21,f59d631,cts,-5.2,-6.6,9.8,,,13733,"build-1; S-mode hold repair after it: 12 endpoints, 36 buffers"
+grt-3,2026-12-21,f59d631,grt,-14.5,-96.4,10.1,0,,13758,"build-1; worst paths in the accumulator loop and lane 0's parabola"
+route-3,2026-12-21,f59d631,route,,,,0,0,13758,"build-1; 60 min at 8 threads, 0 violations after five passes"
+final-3,2026-12-21,f59d631,final,-23.2,-45.9,17.0,,0,13758,"build-1; F1 at SS with extracted RC; hold at SS only"
+eco-2,2026-12-21,4a986fa,eco,4.4,0.0,3.2,,0,13758,"build-1; 3 cells swapped to a faster flavour; the first try at d6c9ef6 left 8 nets open"
+signoff-build1,2026-12-21,4a986fa,signoff,4.4,0.0,-4.1,0,0,13758,"build-1, make signoff: 25 checks pass; slack fails on S-mode hold (-4.1 ps), electrical on the scan_out port buffers; record has no row yet; own checks 8 of 8"

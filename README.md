@@ -9,7 +9,7 @@ cycle to the converter port: 4.5 GS/s at 1.125 GHz (F1) and 3.93216 GS/s at 983.
 Registers are on AHB-Lite. The block is flat, in ASAP7, with full scan (16 chains) and a third mode
 for scan shift (S).
 
-![Placed design](runs/place-4.png)
+![Routed design after the ECO, build-1](runs/build-1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is
@@ -19,55 +19,66 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. It is placed on its designed floorplan (runs/place-4.rst). A copy
-of an earlier placement (place-3) has been taken through the clock tree, routing, fill and GDS
-(runs/cts-1.rst, runs/route-1.rst). That layout still has three router markers on the clock trunk,
-whose rule has been changed since, and the full `signoff` run in all three modes has not been made
-on it.
+The design is **not signed off**. `make signoff` has built it from a clean checkout to GDS, with
+the ECO, and run the sign-off command and the project's own checks on it (build-1, at 4a986fa:
+runs/build-1.rst and runs/signoff-build1.rst). The command passes 25 checks and fails three:
+hold in scan mode misses by 2 to 4 ps, the 16 scan_out ports have no buffer after their scan_en
+gate, and runs/signoff.csv had no row yet for its record check. The own checks pass, 8 of 8. The
+open items are listed in signoff/pending.
 
-Figures are from the runs named, on the commits given. Those from placement or global route rest
-on estimated parasitics, and all timing rests on the typical-only SRAM views, so they are
-estimates until the routed design is signed off.
+The RTL is frozen (runs/rtl-freeze.rst). Figures are from the runs named, on the commits given.
+All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
+limits, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | `signoff run --only design,bench`, e0729e1 |
-| Sustained rate | 4 samples a cycle | 4.0 | workload run, e0729e1 |
-| core_clk phases at a mux switch | at least 444 ps | 444.4 ps over 1,000 switches each way | `make mux-bench`, e0729e1 |
-| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 20 of 20 | `signoff run --only mutants` (seed 1), 2b08d26 |
-| Line and branch coverage | 90% | passes | `signoff run --only coverage`, 2b08d26 |
-| Cells after synthesis | about 50,000 | 52,309 with `EQ_TAPS` = 3 | runs/synth-eq3.rst |
-| Starting utilization, outline | 54%, 3:2 | 54.3%, 189.97 x 126.63 um core | runs/place-4.rst |
-| Placed setup slack, F1 at SS | within about 5% of the period | -10.7 ps (TNS -17.7 ps) | runs/place-4.rst, 42750b5 |
-| core_clk insertion delay, F1 at SS | at most 350 ps | 271.0 ps (extracted, flow's own report) | runs/route-1.rst (final-1), 0e142a5 |
-| core_clk skew, every sink | at most 80 ps | 72.4 ps (extracted, flow's own report) | runs/route-1.rst (final-1), 0e142a5 |
-| Routed setup and hold, F1 at SS | no negative slack | -4.9 ps setup, +0.3 ps hold (flow's own report) | runs/route-1.rst (final-1), 0e142a5 |
-| Global route overflow, router markers | none | 0 overflow, 3 markers on the trunk | runs/cts-1.rst, runs/route-1.rst |
-| SLVT share | at most 28% of cells | 0.01% at placement, before the clock tree | `make own-slvt` on the stitched netlist |
-| IR drop at SS | at most 3% a rail | not measured | |
-| Setup and hold in F1, F2 and S at SS, TT and FF | no negative slack | setup -4.9 ps (F1/SS); hold -8.0 ps (F1, F2) and -32.7 ps (S) | runs/signoff-final1.rst, 0e142a5 |
-| Clock tree checks of `signoff` (built tree, slew, port skew) | pass | pass | runs/signoff-final1.rst, 0e142a5 |
+| Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | signoff-build1, 4a986fa |
+| Sustained rate | 4 samples a cycle | 4.0 | signoff-build1, 4a986fa |
+| core_clk phases at a mux switch | at least 444 ps | 444.4 ps over 1,000 switches each way | own checks, signoff-build1, 4a986fa |
+| Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 98.9% and 98.5% | signoff-build1, 4a986fa |
+| Cells after synthesis | about 50,000 | 52,460 with `EQ_TAPS` = 3 | build-1, f59d631 |
+| Starting utilization, outline | 54%, 3:2 | 54.4%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um | build-1, f59d631 |
+| Setup, F1 / F2 / S at SS | no negative slack | +4.4 / +67.7 / +587.2 ps | signoff-build1, 4a986fa |
+| Hold, F1 and F2 at FF | no negative slack | +3.1 ps | signoff-build1, 4a986fa |
+| Hold, S | no negative slack | -4.1 ps at SS, -2.0 ps at FF (open) | signoff-build1, 4a986fa |
+| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 269.1 / 267.2 ps | own clock check, signoff-build1, 4a986fa |
+| core_clk skew, every sink, F1 and F2 | at most 80 ps | 56.5 ps | own clock check, signoff-build1, 4a986fa |
+| Global route overflow, router violations | none | 0, 0 | build-1, f59d631 |
+| DRC, LVS, antennas | clean | DRC passes on the 52 of 260 windows that the command drew; LVS passes; the kit has no antenna rules | signoff-build1, 4a986fa |
+| SLVT share | at most 28% of cells | 8.71% | own checks, signoff-build1, 4a986fa |
+| IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | signoff-build1, 4a986fa |
+| Power, workload in F1 at SS | | 86.1 mW | signoff-build1, 4a986fa |
 
 Closed:
 
 - RTL of every unit at full size, the reference model, and the self-checking testbench (11 runs),
-  which passes with mutants and coverage.
+  which passes on the RTL and on both netlists, with coverage of 98.9% of lines and 98.5% of
+  branches. The final netlist proves equal to the synthesized one, and to the RTL for 6,451 of
+  6,454 registers (the other three matched over 64 random runs of 20,000 cycles).
 - The clock mux bench: 1,000 switches each way, every phase of core_clk at least 444 ps.
-- Constraints for F1, F2 and S, and `signoff run --early` on the placed database.
-- The flow through detailed placement with scan chains, and placed F1 timing at SS within 5% of the
-  period.
+- Constraints for F1, F2 and S, with every exception's reason, and the crossings check.
+- The flow from synthesis to GDS with scan chains, one clock tree through the mux for F1 and F2,
+  and a threshold-swap ECO; F1 and F2 setup and hold at every corner; clock insertion and skew;
+  DRC, LVS, IR drop.
+- RTL freeze, with the die area of the 54% starting utilization and the 3:2 outline.
 
 Open:
 
-- The routed layout of route-1 comes from a copy and has three markers, so the tree and route must
-  be run again from place-4 with the committed scripts. The ECO stage has not been run. IR drop,
-  DRC, LVS, power and timing at every corner and mode have not been judged by `signoff`.
+- Hold in S (-4.1 ps) and the scan_out port buffers. Both are fixed in the scripts at 2cd91cd
+  (a 20 ps scan-mode hold margin after the clock tree, and a buffer after each scan_out gate), but
+  no build has reached those scripts yet.
+- runs/signoff.csv, the record that later runs are held to, is not committed yet.
+- The ECO cannot add cells: a rerouted ECO left spacing violations that the router did not clear
+  (runs/eco-1.rst), so the ECO swaps thresholds only.
+- Placement lost 20 ps against place-4 once synthesis kept every register apart; the final layout
+  met F1 setup by 4.4 ps only after the ECO.
 - LVT flops on the longest stages and at the converter outputs are not built (every flop is RVT).
-- The four-state reset check fails on the stitched netlist: five scan chains end on flops without
-  reset, so scan_out is unknown in functional mode.
-- The full sign-off run and the project's own sign-off scripts (`make own-checks`) on a final
-  database.
-- Listed weaknesses of the testbench are in the comment block at the top of tb/awg_tb.sv.
+- The hand-off views beyond the GDS, netlist, DEF, SPEF and SDC (LEF and Liberty of the block)
+  have no make target yet.
+- Mutants: 29 of 30 caught in build-1's run. The survivor inverts one input bit of an adder row
+  in lane 2's parabola (rtl/awg_carry_save.sv, line 58). It changes no sample for any of the
+  65,536 phases, but the command could not prove it equivalent. It is listed with the other
+  weaknesses of the testbench in the comment block at the top of tb/awg_tb.sv.
 
 ## Building
 
@@ -82,7 +93,9 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 | `make bench`, `make mux-bench`, `make unit` | the testbench, the clock mux bench, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
-| `make own-checks` | the project's own sign-off scripts on the final database |
+| `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the threshold-swap ECO |
+| `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/awg.toml` and the own checks; about two and a half hours at eight threads |
+| `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the ECO's layout, and each of them on one bad input, which it must fail |
 
 build/ should be a link to a folder outside the checkout (it holds databases of several hundred
 megabytes).
