@@ -120,8 +120,10 @@ is made.
        buffers only. The final gate is an SLVT AO222x2 in the RTL. In grt-1 (global-route
        estimate) pin to mux output takes 48.6 ps, mux to trunk end 35.6 ps and the tree 130.0 to
        207.8 ps, for 292.0 ps of insertion and 77.8 ps of skew. F2 gives 289.0 ps and the same
-       skew. cts-1 (placement estimate) gave 300.6 ps and 72.4 ps. The tree is 8 ps over its
-       200 ps, and no run counts the clock cells.
+       skew. cts-1 (placement estimate) gave 300.6 ps and 72.4 ps. In build-1 (extracted) pin
+       to mux output takes 44.1 ps, mux to trunk end 34.6 ps and the tree up to 190.3 ps, for
+       269.1 ps of insertion (267.2 ps in F2) and 56.5 ps of skew, and sign-off's clocks check
+       passes (signoff-build1).
    * - 12
      - The SRAM input hold check is launch + clock-to-output + path >= SRAM clock + 50 + 8 ps.
        An SRAM clock 80 ps later than the flops fails by 37 ps at SS and needs about 58 ps of
@@ -134,9 +136,10 @@ is made.
        (``SRAM_CLOCK_LEAD_PS``, ``SRAM_CLOCK_LEAD_MAX_PS``). In cts-1 (placement estimate) hold
        repair at both corners added 666 buffers, none on an SRAM input, and left 9.8 ps of hold
        slack. The leads were 4.4 to 49.7 ps there and 12.5 to 62.9 ps in grt-1 (global-route
-       estimate), which added 62 hold buffers without a record of their loads. Not every SRAM is
-       inside 35 to 60 ps, and the stage as it now stands, which reads the flop mean again at
-       each level, has not been run.
+       estimate), which added 62 hold buffers without a record of their loads. The stage now
+       aims at 25 ps and stops at 40 ps. In build-1 (extracted) the SRAM clock pins lead the mean
+       flop by 10.7 to 39.8 ps, and hold in F1 and F2 passes at every corner, by 3.1 ps at FF
+       (signoff-build1).
    * - 13
      - A max delay of the destination period gives the core-to-s_clk read pointer 2.0 ns, more
        than two pointer steps. Bits routed 1.9 and 0.1 ns apart let s_clk capture 00010 while the
@@ -148,8 +151,8 @@ is made.
      - ``constraints/common.sdc`` bounds both Gray pointer synchronizers by the smaller of the
        core and s_clk periods and the FIFO words by the core period, with their hold checks cut.
        Sign-off's crossings check passes on the place-3 database (19 items). In place-4 only two
-       endpoints fail in F1 and neither is a crossing (placement estimate). F2 and the routed
-       design are not checked.
+       endpoints fail in F1 and neither is a crossing (placement estimate). On build-1's routed
+       layout the crossings check and setup in F1 and F2 at every corner pass (signoff-build1).
    * - 14
      - 650 ps of logic a stage with RVT scan flops leaves 35 ps for skew and clock OCV.
      - minor
@@ -161,14 +164,16 @@ is made.
        placement estimate) ends at -10.7 ps on ``dac_sync``, then -6.9 ps from lane 0 into the
        equalizer, and the bank mux lane select meets by 11.1 ps. With the tree on place-3, WNS is
        -0.8 ps in cts-1 (placement estimate) and -12.1 ps in grt-1 (global-route estimate), where
-       the worst path is inside ``u_interp``.
+       the worst path is inside ``u_interp``. Routed, build-1 missed by 23.2 ps in F1 before its
+       ECO swapped three cells to a faster flavour, and then met by 4.4 ps at SS
+       (signoff-build1).
    * - 15
      - The targets hold at SS, where 3% is 18.9 mV and each SRAM draws 6.35 mA, but the drop was
        judged at the typical corner.
      - minor
      - The specification's limits judge IR drop at SS.
-     - The sign-off limits judge the drop at SS with 4 mW for each SRAM and 3% on each rail. No
-       run has measured IR drop yet.
+     - The sign-off limits judge the drop at SS with 4 mW for each SRAM and 3% on each rail.
+       signoff-build1 measures 0.95% on VDD and 1.94% on VSS, both worst at the table SRAM.
    * - 16
      - The north row with its halo and the 8.36 um table macro reaches x = 97.2 um, across the
        clock pins at the north centre.

@@ -487,7 +487,7 @@ flops without reset.
 In S every tree carries scan_clk, so the functional paths between the core, stream and AHB trees,
 which are crossings in F1 and F2, become single-clock paths with hold checks. The scan flops' data
 pins keep their hold checks while ``scan_en`` is 1. The flow therefore repairs hold in S after the
-clock tree and again in the ECO, besides F1.
+clock tree, besides F1, with a wider margin because the ECO adds no cells.
 
 Resets
 ======

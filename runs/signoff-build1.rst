@@ -88,6 +88,17 @@ and the clock mux bench passes. The clock check reads::
    clock: F1 insertion delay 269.1 ps (limit 350), skew 56.5 ps (limit 80)
    clock: F2 insertion delay 267.2 ps (limit 350), skew 56.5 ps (limit 80)
 
+Each own check was also given one bad input (``make own-checks-faults`` on the same layout), and
+each failed on it for the reason planted::
+
+   scan: ERROR chain 10 is tied to 0 after 25 flops
+   reset: unknown: dac_valid = z at 200050 ps
+   slvt: SLVT share 100.00% (limit 28%)
+   clock: F1 misses the clock tree targets
+   outline: die 192.132 x 192.132 um, ratio 1.0000 (-33.33% against 1.5, tolerance 1%)
+   ERROR at 35.518370 ns: low phase of 6.9 ps
+   own-checks-faults: 6 caught, 0 not caught
+
 Causes and fixes
 ----------------
 
