@@ -109,4 +109,5 @@ Causes and fixes
 - Port buffers. The scan_out gates added in c2793f6 drive their ports directly. From 2cd91cd the
   stitch puts a buffer after each gate. Neither fix has reached a build yet.
 - Record. runs/signoff.csv did not exist. A second run of the command on the same layout with
-  ``--record`` writes it.
+  ``--record`` (``--out build/signoff/record``) gave the same 25 passes and the same failing
+  items, and wrote the 18 figures of runs/signoff.csv, which later runs are held to.

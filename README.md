@@ -23,7 +23,7 @@ The design is **not signed off**. `make signoff` has built it from a clean check
 the ECO, and run the sign-off command and the project's own checks on it (build-1, at 4a986fa:
 runs/build-1.rst and runs/signoff-build1.rst). The command passes 25 checks and fails three:
 hold in scan mode misses by 2 to 4 ps, the 16 scan_out ports have no buffer after their scan_en
-gate, and runs/signoff.csv had no row yet for its record check. The own checks pass, 8 of 8. The
+gate, and runs/signoff.csv had no row yet for its record check (a second run wrote it). The own checks pass, 8 of 8. The
 open items are listed in signoff/pending.
 
 The RTL is frozen (runs/rtl-freeze.rst). Figures are from the runs named, on the commits given.
@@ -67,7 +67,6 @@ Open:
 - Hold in S (-4.1 ps) and the scan_out port buffers. Both are fixed in the scripts at 2cd91cd
   (a 20 ps scan-mode hold margin after the clock tree, and a buffer after each scan_out gate), but
   no build has reached those scripts yet.
-- runs/signoff.csv, the record that later runs are held to, is not committed yet.
 - The ECO cannot add cells: a rerouted ECO left spacing violations that the router did not clear
   (runs/eco-1.rst), so the ECO swaps thresholds only.
 - Placement lost 20 ps against place-4 once synthesis kept every register apart; the final layout
