@@ -21,10 +21,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. `make signoff` has built it from a clean checkout to GDS, with
 the ECO, and run the sign-off command and the project's own checks on it (build-1, at 4a986fa:
-runs/build-1.rst and runs/signoff-build1.rst). The command passes 25 checks and fails three:
-hold in scan mode misses by 2 to 4 ps, the 16 scan_out ports have no buffer after their scan_en
-gate, and runs/signoff.csv had no row yet for its record check (a second run wrote it). The own checks pass, 8 of 8. The
-open items are listed in signoff/pending.
+runs/build-1.rst and runs/signoff-build1.rst). The command passes 25 checks and fails three.
+Hold in scan mode misses by 2 to 4 ps, the 16 scan_out ports have no buffer after their scan_en
+gate, and runs/signoff.csv had no row yet for the record check (a second run wrote it). The own
+checks pass, 8 of 8. The open items are listed in signoff/pending.
 
 The RTL is frozen (runs/rtl-freeze.rst). Figures are from the runs named, on the commits given.
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
