@@ -79,3 +79,25 @@ early: $(PLACED_ODB) ## signoff's early run on the placed database
 
 check-floorplan: $(PLACED_ODB) ## the placed design and the flow's settings against the floorplan and scan targets
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_ODB) flow/config.mk
+
+# FLOW CHECKS ON BAD INPUTS
+# Each planted fault must stop the flow with its own message: an illegal
+# macro place (channels of -10 um, so that the banks overlap), an
+# unconnected supply, a constraint that matches nothing and an unconstrained
+# endpoint. They run on copies of the stage databases.
+FLOW_FAULTS := $(BUILD)/flowfaults
+
+.PHONY: flow-faults
+flow-faults: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan_stitch.odb ## the flow's own stops, each on one planted fault
+	rm -rf $(FLOW_FAULTS)
+	mkdir -p $(FLOW_FAULTS)
+	cp $^ $(FLOW_FAULTS)
+	! FLOW_DIR=$(FLOW_FAULTS) MACRO_CHANNEL=-10 $(OPENROAD) flow/macros.tcl > $(FLOW_FAULTS)/macro.log 2>&1
+	grep -E 'MPL-0041|overlaps' $(FLOW_FAULTS)/macro.log
+	! FLOW_DIR=$(FLOW_FAULTS) $(OPENROAD) tests/faults/open_supply.tcl > $(FLOW_FAULTS)/supply.log 2>&1
+	grep -E 'supply pins are not connected' $(FLOW_FAULTS)/supply.log
+	! FLOW_DIR=$(FLOW_FAULTS) $(OPENROAD) tests/faults/bad_constraint.tcl > $(FLOW_FAULTS)/constraint.log 2>&1
+	grep -E 'constraint matches nothing: get_ports no_such_port' $(FLOW_FAULTS)/constraint.log
+	! FLOW_DIR=$(FLOW_FAULTS) $(OPENROAD) tests/faults/unconstrained_endpoint.tcl > $(FLOW_FAULTS)/endpoint.log 2>&1
+	grep -E 'check_setup is not clean' $(FLOW_FAULTS)/endpoint.log
+	@echo "flow-faults: 4 of 4 faults stopped the flow"

@@ -93,3 +93,16 @@ final layout before the ECO 18 ps worse than final-1 (-23.2 against -4.9 ps). Sy
 every register of the RTL, including the per-channel copies of the lane select, and the worst
 placed path was a scan input (u_accum.coarse_shift_e6[1] to u_accum.ftw_multiple_e6[0][2]/SI);
 we have not traced the loss further.
+
+The flow's own stops were each shown once on a planted fault, on copies of build-1's floorplan,
+power grid and stitched databases (``make flow-faults``, at 4a986fa with the target and fault
+scripts of the commit that adds them)::
+
+   [ERROR MPL-0041] Couldn't place u_playback_mem.g_bank\[1\].u_sram.u_ram. Found overlap with other macros: ...
+   Error: open_supply.tcl, 12 1 supply pins are not connected
+   Error: bad_constraint.tcl, 10 reading build/flowfaults/bad_constraint.sdc: Error: bad_constraint.sdc, 2 constraint matches nothing: get_ports no_such_port
+   Error: unconstrained_endpoint.tcl, 13 check_setup is not clean
+   flow-faults: 4 of 4 faults stopped the flow
+
+The illegal macro place (channels of -10 um) is stopped by ``place_macro`` itself, ahead of the
+stage's own overlap check.

@@ -92,6 +92,7 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 | `make bench`, `make mux-bench`, `make unit` | the testbench, the clock mux bench, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
+| `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
 | `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the threshold-swap ECO |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/awg.toml` and the own checks; about two and a half hours at eight threads |
 | `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the ECO's layout, and each of them on one bad input, which it must fail |
