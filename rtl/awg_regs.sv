@@ -132,7 +132,6 @@ module awg_regs #(
   logic [5:0]  wait_count;
   logic        busy_late;
   logic        late_done;
-  logic        late_refused;
 
   logic        transfer;
   logic        size_ok;
@@ -336,25 +335,16 @@ module awg_regs #(
   end
 
   logic clear_done;
-  logic clear_refused;
 
   assign clear_done = local_write && access_word == WORD_STATUS && hwdata[6];
-  assign clear_refused = local_write && access_word == WORD_STATUS && hwdata[7];
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       late_done <= 1'b0;
-      late_refused <= 1'b0;
     end else if (busy_late && complete) begin
       late_done <= late_done || core_response_ok;
-      late_refused <= late_refused || !core_response_ok;
-    end else begin
-      if (clear_done) begin
-        late_done <= 1'b0;
-      end
-      if (clear_refused) begin
-        late_refused <= 1'b0;
-      end
+    end else if (clear_done) begin
+      late_done <= 1'b0;
     end
   end
 
@@ -486,7 +476,7 @@ module awg_regs #(
   logic [2:0]  tap_index;
 
   assign status_word = {19'd0, core_reset_h, clk_b_active_h, clk_b_stopped_h, clk_a_stopped_h, busy_late,
-                        late_refused, late_done, half_ready_h, apply_pending_h, armed_h, playing_h, idle_h};
+                        1'b0, late_done, half_ready_h, apply_pending_h, armed_h, playing_h, idle_h};
   assign tap_index = access_word[2:0];
 
   always_comb begin

@@ -24,7 +24,7 @@ module awg_tb;
   localparam int ST_HALF0_READY  = 4;
   localparam int ST_HALF1_READY  = 5;
   localparam int ST_LATE_DONE    = 6;
-  localparam int ST_LATE_REFUSED = 7;
+  localparam int ST_RESERVED     = 7;
   localparam int ST_CORE_BUSY    = 8;
   localparam int ST_CLK_A_STOPPED = 9;
   localparam int ST_CLK_B_STOPPED = 10;
@@ -289,8 +289,8 @@ module awg_tb;
   // - The core never refuses a MODE write. The core turns busy only through
   //   a CTRL write, whose idle flag reaches hclk no later than the fall of
   //   its acknowledge, so the register file refuses the write itself. The
-  //   ERROR branch for a refusal by the core and STATUS.LATE_REFUSED are
-  //   never reached, and only the decoding of its W1C write is checked.
+  //   ERROR branch for a refusal by the core and a late access that ends
+  //   refused (CORE_BUSY clears with LATE_DONE clear) are never reached.
   // - In lane 2, inverting bit 6 of the first row in one carry of level 4 of
   //   the parabola reduction changes no sample for any of the 65,536 phases.
   //   The magnitude before its clamp also stays within 0 to 8191 for every

@@ -343,8 +343,8 @@
     ahb::wait_status(ST_CORE_BUSY, 1'b0, 64, "late table write completed");
     ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE,
                (32'h3 << ST_LATE_DONE) | (32'h1 << ST_CLK_A_STOPPED) | (32'h1 << ST_CORE_BUSY));
-    // each sticky bit clears only by its own write of 1
-    ahb::write(REG_STATUS, 32'h1 << ST_LATE_REFUSED);
+    // LATE_DONE clears only by its own write of 1, and bit 7 stays 0
+    ahb::write(REG_STATUS, 32'h1 << ST_RESERVED);
     ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE, 32'h3 << ST_LATE_DONE);
     ahb::write(REG_STATUS, 32'h1 << ST_LATE_DONE);
     ahb::expect_value(REG_STATUS, 32'h0, 32'h3 << ST_LATE_DONE);

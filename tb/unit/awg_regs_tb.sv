@@ -24,7 +24,7 @@ module awg_regs_tb;
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_APPLY_PENDING = 3;
   localparam int STATUS_LATE_DONE = 6;
-  localparam int STATUS_LATE_REFUSED = 7;
+  localparam int STATUS_RESERVED = 7;
   localparam int STATUS_CORE_BUSY = 8;
   localparam int STATUS_CORE_RESET = 12;
 
@@ -654,12 +654,12 @@ module awg_regs_tb;
     hclk_cycles(10);
     read_status(status);
     check(status[STATUS_CORE_BUSY] == 1'b0, "CORE_BUSY clears when the late access completes");
-    check(status[STATUS_LATE_DONE] == 1'b1 && status[STATUS_LATE_REFUSED] == 1'b0, "LATE_DONE");
+    check(status[STATUS_LATE_DONE] == 1'b1 && status[STATUS_RESERVED] == 1'b0, "LATE_DONE");
     write_ok(STATUS, 32'h0000_0040, "clear LATE_DONE");
     read_status(status);
     check(status[STATUS_LATE_DONE] == 1'b0, "LATE_DONE clears on write 1");
 
-    // A timed-out MODE refused by the core sets LATE_REFUSED
+    // A timed-out MODE refused by the core leaves both sticky bits clear
     core_clock_on = 1'b0;
     ahb_access(1'b1, MODE, 32'd1);
     check(response == 1'b1, "MODE with core_clk stopped answers ERROR");
@@ -667,9 +667,12 @@ module awg_regs_tb;
     core_clock_on = 1'b1;
     hclk_cycles(6);
     read_status(status);
-    check(status[STATUS_LATE_REFUSED] == 1'b1 && status[STATUS_LATE_DONE] == 1'b0, "LATE_REFUSED");
+    check(status[STATUS_CORE_BUSY] == 1'b0, "CORE_BUSY clears when the late MODE is refused");
+    check(status[STATUS_LATE_DONE] == 1'b0 && status[STATUS_RESERVED] == 1'b0, "late refusal sets no status bit");
     read_expect(MODE, 32'd0, "late refused MODE changes nothing");
-    write_ok(STATUS, 32'h0000_0080, "clear LATE_REFUSED");
+    write_ok(STATUS, 32'h0000_0080, "write of 1 to reserved STATUS bit 7");
+    read_status(status);
+    check(status[STATUS_RESERVED] == 1'b0, "STATUS bit 7 reads 0 after a W1C write");
     sequencer_busy = 1'b0;
 
     // hresetn with a request up: the core applies the whole set and playback state stays
@@ -785,7 +788,7 @@ module awg_regs_tb;
     core_rst_n = 1'b1;
     read_expect(COUNTERS, 32'd0, "first access after core_rst_n ends");
     read_status(status);
-    check(status[STATUS_LATE_DONE] == 1'b0 && status[STATUS_LATE_REFUSED] == 1'b0 && status[STATUS_CORE_BUSY] == 1'b0,
+    check(status[STATUS_LATE_DONE] == 1'b0 && status[STATUS_RESERVED] == 1'b0 && status[STATUS_CORE_BUSY] == 1'b0,
           "a request cut by core_rst_n sets no sticky bit");
     read_expect(TABLE + 12'h154, 32'hA500_0005, "table access after core_rst_n");
 
