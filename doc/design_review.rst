@@ -221,3 +221,15 @@ is made.
        ``CTRL.RUN`` reads it back, and every write of RUN reaches the core.
      - ahb_reset (the output is checked through every hresetn, and ``CTRL.RUN`` reads 1 in an
        access in the first cycle after it)
+   * - 22
+     - A reading of the frozen design found that ``STATUS.LATE_REFUSED`` cannot be set from the
+       ports. The core turns busy only through a CTRL write, whose idle flag reaches hclk before
+       its acknowledge falls, so the register file refuses a MODE write itself and the core never
+       refuses a timed-out access.
+     - minor
+     - LATE_REFUSED and its W1C decode are removed, and STATUS bit 7 is reserved (reads 0,
+       ignores writes). After ``CORE_BUSY`` clears, LATE_DONE clear means that the late access
+       did not take effect. The core's own idle check of a MODE request (row 6) stays.
+     - mode_apply (a write of 1 to bit 7 leaves it 0 and LATE_DONE set), and the register file's
+       unit bench (``make regs-unit``), in which a late MODE write that the core refuses leaves
+       ``CORE_BUSY``, LATE_DONE and bit 7 clear

@@ -287,14 +287,16 @@ hang the bus. The request then stays up until its acknowledge arrives, and meanw
 * every other access is served normally.
 
 When the late acknowledge arrives, ``CORE_BUSY`` clears and ``STATUS.LATE_DONE`` is set if the
-access took effect, or ``STATUS.LATE_REFUSED`` if the core refused it. A late access takes its
-full effect, so a late MODE write that the core accepts changes the select at that point.
+access took effect. After ``CORE_BUSY`` clears, LATE_DONE set means that the late access took
+effect and LATE_DONE clear means that the core refused it, so firmware clears LATE_DONE while
+``CORE_BUSY`` is 1. A late access takes its full effect, so a late MODE write that the core
+accepts changes the select at that point.
 
 While core_rst_n is asserted, as the register file sees it through its synchronizer, a core
 access answers ERROR with no effect after four wait states. The wait lets an access that meets
 the end of the reset go ahead once the synchronized reset clears. A request that is up when
 core_rst_n asserts is dropped on both sides. Its access, if still on the bus, answers ERROR, and
-neither sticky bit is set.
+LATE_DONE is not set.
 
 Registers
 =========
@@ -317,7 +319,7 @@ Offsets are byte offsets on ``haddr``. Staged registers are read back as staged,
      - [0] RUN, [1] SYNC_APPLY
    * - 0x004
      - STATUS
-     - RO, bits 6 and 7 W1C
+     - RO, bit 6 W1C
      - see below
      - status
    * - 0x008
@@ -421,8 +423,8 @@ STATUS
      - LATE_DONE
      - sticky, W1C: a timed-out core access later took effect
    * - 7
-     - LATE_REFUSED
-     - sticky, W1C: a timed-out core access later completed and was refused
+     -
+     - reserved, reads 0 and ignores writes
    * - 8
      - CORE_BUSY
      - a timed-out core access is still outstanding
@@ -441,8 +443,8 @@ STATUS
 
 Bits 0 to 5 come from core_clk through synchronizers and, like CTRL, read 0 while core_rst_n is
 asserted.
-Bits 9 to 11 are reset only by the init. A late completion that sets bit 6 or 7 in the same cycle
-as a W1C write to it leaves the bit set.
+Bits 9 to 11 are reset only by the init. A late completion that sets bit 6 in the same cycle as
+a W1C write to it leaves the bit set.
 
 Mode select
 -----------
@@ -503,7 +505,7 @@ specification (Resets) says what each one clears.
    * - hresetn
      - Playback goes on with the active settings.
      - Unaffected.
-     - No transfer is taken and ``hreadyout`` is low. The sticky bits and time-out state clear,
+     - No transfer is taken and ``hreadyout`` is low. LATE_DONE and the time-out state clear,
        and the staging registers clear once no request is up. A core access in flight is dropped
        on the bus, and a request it has raised completes in the core (see `Requests that
        meet`_).
@@ -562,7 +564,7 @@ is free, either outcome is correct and a testbench must accept both.
        its request is dropped with no effect. An apply whose request is up completes in the
        core with the whole staged set, because the staging registers do not clear while a
        request is up. If the request is still up when hresetn ends, CORE_BUSY reads 1 until the
-       acknowledge and LATE_DONE is then set. If it completes during hresetn, no sticky bit is
+       acknowledge and LATE_DONE is then set. If it completes during hresetn, LATE_DONE is not
        set. Either way the staging registers clear once the request has dropped.
    * - RUN = 1 written while draining
      - The engine is armed at once. A ``dac_sync`` registered before the drain ends is ignored,
@@ -585,5 +587,5 @@ is free, either outcome is correct and a testbench must accept both.
        `Core accesses`_).
    * - staging write after a time-out or after hresetn with a request up
      - ERROR, no effect, until the outstanding request completes.
-   * - W1C of LATE_DONE or LATE_REFUSED in the cycle that sets it
+   * - W1C of LATE_DONE in the cycle that sets it
      - The bit stays set.
