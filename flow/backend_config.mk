@@ -14,6 +14,8 @@ export SRAM_CLOCK_LEAD_MAX_PS ?= 40
 export SRAM_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_SL
 
 # TIMING REPAIR
+# Flops on paths with less setup slack than this after the tree become LVT.
+export LVT_FLOP_SLACK_PS ?= 30
 # Hold is repaired with a margin for the gap between estimated and
 # extracted wires.
 export SETUP_MARGIN_PS ?= 0

@@ -69,6 +69,33 @@ proc check_supplies {} {
   }
 }
 
+# Stop on a register whose data input has no setup requirement in the mode
+# just read. A clock gate whose test enable is held at 1 passes no rising edge
+# in this timer, and its registers would show here untimed while sign-off
+# times them. A tied data input (the first stage of a reset synchronizer)
+# has no path to time and is left out.
+proc check_registers_timed {mode} {
+  set registers 0
+  set untimed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    incr registers
+    set net [$data getNet]
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    }
+    if {[get_property [sta::find_pin "[$inst getName]/D"] slack_max] > 1e20} {
+      lappend untimed [$inst getName]
+    }
+  }
+  puts "timed: [expr {$registers - [llength $untimed]}] of $registers registers have a setup requirement in $mode"
+  if {[llength $untimed]} {
+    error "[llength $untimed] registers untimed in $mode, e.g. [lrange $untimed 0 4]"
+  }
+}
+
 # Worst setup slack between each pair of units, from the paths that end on
 # the most critical endpoints, so that a stage that is too long shows by name.
 proc unit_of {pin} {

@@ -283,6 +283,29 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/f1.sdc
+check_registers_timed F1
+
+# LVT FLOPS
+# A scan flop that launches or captures a path with less than
+# LVT_FLOP_SLACK_PS of setup slack, with the tree in, is swapped for its LVT
+# twin, which at SS is about 16 ps faster from clock to output and 10 ps
+# shorter in setup. The resizer never touches scan flops, so this is where
+# the longest stages get them.
+set lvt_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFHx\d)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} continue
+  set worst 1e30
+  foreach pin {D QN} {
+    set worst [expr {min($worst, [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max])}]
+  }
+  if {$worst < $::env(LVT_FLOP_SLACK_PS)} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    incr lvt_flops
+  }
+}
+puts "cts: $lvt_flops scan flops swapped to LVT"
+estimate_parasitics -placement
+
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
 
 # LEGALIZATION

@@ -32,11 +32,9 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set mode $::env(HOLD_MODE)
-read_constraints constraints/[string tolower $mode].sdc
-# Registers behind a clock gate whose test enable is tied by case analysis
-# get no clock edge in this timer, so scan mode leaves some endpoints
-# unconstrained here. Sign-off times them.
+read_constraints $::env(HOLD_SDC)
 check_constraints 0
+check_registers_timed $mode
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 report_worst_slack -min
 

@@ -26,7 +26,7 @@ clock-report: ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the 
 
 # STAGE SETTINGS
 SETTINGS_4_cts := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER \
-  CLOCK_LAYERS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_LEAD_MAX_PS SRAM_CLOCK_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS TEST_HOLD_MARGIN_PS SIGNAL_TOP_LAYER DONT_USE_CELLS
+  CLOCK_LAYERS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_LEAD_MAX_PS SRAM_CLOCK_BUFFER LVT_FLOP_SLACK_PS SETUP_MARGIN_PS HOLD_MARGIN_PS TEST_HOLD_MARGIN_PS SIGNAL_TOP_LAYER DONT_USE_CELLS
 SETTINGS_5_grt := CLOCK_LAYERS ROUTING_ADJUSTMENT GRT_CONGESTION_ITERATIONS SETUP_MARGIN_PS HOLD_MARGIN_PS SIGNAL_TOP_LAYER DONT_USE_CELLS
 SETTINGS_5_route := ROUTE_ITERATIONS SIGNAL_TOP_LAYER CLOCK_LAYERS
 SETTINGS_6_final := FILL_CELLS
@@ -44,7 +44,7 @@ endef
 # repairs the hold of paths between trees, which F1 sees as crossings.
 $(STAGES)/4_cts.odb: flow/cts.tcl flow/hold_mode.tcl flow/common.tcl $(STAGES)/place.odb $(wildcard constraints/*.sdc) $(STAGES)/4_cts.settings
 	$(call run_stage,flow/cts.tcl)
-	HOLD_MODE=S HOLD_INPUT=$(STAGES)/4_cts_f1.odb HOLD_OUTPUT=$@ $(OPENROAD) -log $(STAGES)/4_cts_s.log flow/hold_mode.tcl > /dev/null \
+	HOLD_MODE=S HOLD_SDC=constraints/s_flow.sdc HOLD_INPUT=$(STAGES)/4_cts_f1.odb HOLD_OUTPUT=$@ $(OPENROAD) -log $(STAGES)/4_cts_s.log flow/hold_mode.tcl > /dev/null \
 	  || { tail -20 $(STAGES)/4_cts_s.log; exit 1; }
 	@grep -E "^hold:" $(STAGES)/4_cts_s.log
 
