@@ -75,7 +75,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/image.tcl
 
 # CHECKS ON THE PLACED DESIGN
 early: $(PLACED_ODB) ## signoff's early run on the placed database
-	signoff run signoff/awg.toml --early $(PLACED_ODB)
+	signoff run signoff/awg.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACED_ODB) ## the placed design and the flow's settings against the floorplan and scan targets
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_ODB) flow/config.mk
