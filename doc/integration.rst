@@ -2,127 +2,263 @@
 Integration notes
 =================
 
-Ratnapura-AWG is one flat block (``awg``) that is placed twice in the ASIC, once for each RF
-channel. The two copies take the same PLLs, the converter's ``dac_sync`` and the AHB fabric, and each
-has its own stream and converter lanes. These notes say what the chip must provide around each
-copy. Ports, registers and timing at the ports are in the Ratnapura-AWG interface specification.
+Ratnapura-AWG is one flat block (``awg_top``) that the ASIC carries twice, once for each RF
+channel. The two copies take the same PLLs, the converter's ``dac_sync`` and the AHB fabric, and
+each has its own stream port and converter lanes. The block runs in F1 (core on clk_a,
+1.125 GHz), in F2 (core on clk_b, 983.04 MHz) or in S (scan shift on scan_clk). These notes say
+what the chip must provide around each copy. Ports, registers and port timing are defined in the
+Ratnapura-AWG interface specification.
+
+Figures below name the run that made them. build-2 is one ``make signoff`` from a clean checkout
+of 2cd91cd, and build-1 the same at 4a986fa. Their records are in runs/. Timing through the
+SRAMs rests on their typical-only views, and power and IR drop on the SRAM power of the limits,
+so those figures are estimates.
+
+Hand-off views
+==============
+
+``make views`` writes the abstract and the timing views of the block. ``make handoff`` collects
+the layout, the netlist, the parasitics and the constraints of F1, F2 and S under build/handoff,
+with a list of checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - View
+     - Target
+     - Serves
+   * - views/awg_top.lef
+     - ``make views``
+     - floorplan and routing of the chip, every corner and mode
+   * - views/awg_top_ss.lib
+     - ``make views``
+     - chip timing at SS (0.63 V, 100 C), setup in F1 and F2
+   * - views/awg_top_tt.lib
+     - ``make views``
+     - chip timing at TT
+   * - views/awg_top_ff.lib
+     - ``make views``
+     - chip timing at FF, hold in F1 and F2
+   * - netlist, SPEF, DEF
+     - ``make handoff``
+     - flat chip timing in every mode and corner, and the chip's DEF
+   * - GDS, routed database
+     - ``make handoff``
+     - chip assembly, DRC and LVS
+   * - constraints of F1, F2, S
+     - ``make handoff``
+     - the mode settings and exceptions that chip timing must keep (see `Timing exceptions`_)
+
+Scan shift (S) is timed flat, from the netlist, the SPEF and the S constraints.
+
+Pins
+====
+
+Every pin is on the die edge, on M5 on the north and south edges and on M4 on the east and west
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 44 10
+
+   * - Edge
+     - Position
+     - Ports
+     - Pins
+   * - north
+     - centre, at a 1 um pitch
+     - clk_a, clk_b, scan_clk, core_rst_n
+     - 4
+   * - north
+     - from 4 um east of the centre to 4 um short of the east corner
+     - hclk, hresetn, hsel, hwrite, hready, htrans, hsize, haddr, hreadyout, hresp, hwdata,
+       hrdata
+     - 88
+   * - west
+     - the band between the two SRAM rows
+     - s_clk, s_aresetn, s_axis_tvalid, s_axis_tready, s_axis_tlast, s_axis_tdata
+     - 69
+   * - east
+     - lane k's 14 bits beside lane k's stripe, lane 0 at the north
+     - dac_data
+     - 56
+   * - east
+     - middle of the edge, between lanes 1 and 2
+     - dac_valid, dac_sync
+     - 2
+   * - south
+     - from 10 um east of the centre to 4 um short of the east corner
+     - test_mode, scan_en, then scan_in[k] and scan_out[k] in pairs, k = 0 to 15
+     - 34
+
+The die is 192.13 x 128.79 um (build-2).
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 16 44
+   :widths: 14 20 16 50
 
-   * - Pin
+   * - Clock
      - Source
-     - Frequency
-     - Notes
+     - Period
+     - Reaches
    * - clk_a
      - PLL A
-     - 1.125 GHz
-     - core clock in F1, common to both copies
+     - 888.889 ps
+     - the core in F1 through the clock mux, and the mux's own flops always
    * - clk_b
      - PLL B
-     - 983.04 MHz
-     - core clock in F2, common to both copies
+     - 1017.253 ps
+     - the core in F2 through the clock mux, and the mux's own flops always
    * - s_clk
      - waveform fabric
-     - 500 MHz
-     - stream port
+     - 2 ns
+     - stream receiver and the FIFO write side
    * - hclk
      - AHB fabric
-     - 250 MHz
+     - 4 ns
      - register file
    * - scan_clk
      - test pin
-     - 200 MHz
-     - only with ``test_mode`` = 1
+     - 5 ns
+     - every scan flop in S, through the mux and the two bypasses
+   * - dac_clk
+     - virtual
+     - that of the core clock
+     - the converter's capture clock, F1 and F2 only
 
-All five are asynchronous to each other, and the block crosses between them itself. The clock
-pins sit at the north centre of the block. The core clock mux is inside the block, so the chip
-routes clk_a and clk_b as plain clocks. Both PLLs should run whenever the block is used, although
-the block tolerates a dead PLL (see `Resets`_).
+The five real clocks are asynchronous to each other, and the block crosses between them itself.
+The chip routes clk_a and clk_b as plain clocks, because the glitch-free mux is inside the block.
+Both PLLs should run whenever the block is used, although the block survives a dead PLL (see
+`Reset order`_).
 
-The core tree inside the block has at most 350 ps of insertion delay from either clock pin, with
-at most 80 ps of skew. Both copies must run in the same mode, so that their outputs share one
+The core tree has at most 350 ps of insertion delay from either clock pin and at most 80 ps of
+skew. The own clock check on build-2 measured 267.8 ps (F1) and 266.1 ps (F2) of insertion at SS
+and 55.6 ps of skew. Both copies must run in the same mode, so that their outputs share one
 period.
 
 Converter clock
 ---------------
 
 The converter's capture clock must arrive 200 ps after the block's clk_a or clk_b pin, in both
-modes and at every corner. The port budgets of 65% of the core period are counted from that
-clock, and its retiming flops sit beyond the analog guard band. Any error in the 200 ps offset
-comes straight out of the port margins, which are about 20 ps in F1 at the insertion limit
-(Ratnapura-AWG specification, Converter port). A converter clock that arrives early costs setup
-on ``dac_data`` and hold on ``dac_sync``. One that arrives late costs hold on ``dac_data`` and
-setup on ``dac_sync``.
+modes and at every corner. The port budget of 65% of the core period is counted from that clock.
+The port delays in the F1 and F2 constraints already include the 200 ps, so chip timing must not
+add it again: ``dac_clk`` has no latency, and the delays are stated against the block's pin.
 
-Second channel and dac_sync
-===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The two copies are aligned by ``dac_sync`` alone.
+   * - Port delay against the block's clock pin (ps)
+     - F1
+     - F2
+   * - ``dac_sync`` input, max (0.65 T + 200)
+     - 777.8
+     - 861.2
+   * - ``dac_sync`` input, min
+     - 200
+     - 200
+   * - ``dac_data``, ``dac_valid`` output, max (0.65 T - 200)
+     - 377.8
+     - 461.2
+   * - ``dac_data``, ``dac_valid`` output, min
+     - -200
+     - -200
 
-* ``dac_sync`` is a single-cycle pulse from the converter, launched on its capture clock. It must
-  reach both copies within the port timing, so that both register the same pulse on the same
-  core edge. It is not synchronized inside the block.
-* An armed copy starts playback at the first registered pulse, and its first output leaves the
-  port 20 core cycles later. Every sample leaves 18 cycles after its SRAM read, in F1 and F2.
-  Markers are aligned to these figures.
-* For a hop on the same cycle, firmware sets ``CTRL.SYNC_APPLY`` in both copies, writes the
-  staged settings, writes APPLY in both, and checks ``STATUS.APPLY_PENDING`` in both before the
-  converter sends the next pulse. Both sets then become active two edges after that pulse.
+Any error in the 200 ps comes out of the port slack. A converter clock that arrives early costs
+setup on ``dac_data`` and hold on ``dac_sync``, and one that arrives late costs hold on
+``dac_data`` and setup on ``dac_sync``. In build-2's sign-off the worst ``dac_data`` setup slack
+at SS is +25.9 ps in F1 and +68.7 ps in F2, and the worst hold slack at FF is +9.0 ps in F1 and
++7.6 ps in F2, so the offset must be held to within about -25 ps and +7 ps.
 
 Resets
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 16 12 72
 
-   * - Pin
+   * - Reset
      - Domain
-     - Alone, it does
+     - Asserted alone
    * - core_rst_n
      - core
-     - stops playback and clears the datapath, fill and core settings. The mode select and the
-       staging registers are kept.
+     - Playback stops and the datapath, sequencer, fill, counters and active settings clear.
+       ``s_axis_tready`` is low and core accesses on AHB answer ERROR. ``MODE.SELECT``, the
+       staging registers and the clock mux are kept.
    * - s_aresetn
      - stream
-     - clears the receiver. The half being filled is dropped and playback goes on.
+     - The receiver and the FIFO clear. The half being filled is dropped and refilled from the
+       next block, and playback goes on.
    * - hresetn
      - AHB
-     - clears the register file. Playback goes on with its active settings.
+     - The register file clears (staging, time-out state, sticky bits). Playback goes on with
+       its active settings and run state, and a core request already raised completes.
+   * - hresetn and core_rst_n
+     - all
+     - The init: everything above, ``MODE.SELECT`` back to F1, and the mux moves core_clk to
+       clk_a.
 
 All three are active low, asserted asynchronously and released synchronously inside the block.
-The chip may assert any one of them alone at any time.
+While ``test_mode`` is 1 the reset synchronizers hold every domain released.
 
-Power-up. With clk_a and hclk running, the chip asserts hresetn and core_rst_n together, which
-is the block's init, for at least 8 hclk cycles. The init resets the mode select to F1 and starts
-core_clk on clk_a. s_aresetn is asserted with them. The three may then be released in any order.
+Reset order
+-----------
 
-Dead PLL. If the selected PLL stops, ``STATUS.CLK_A_STOPPED`` or ``CLK_B_STOPPED`` rises. The
-chip asserts core_rst_n, firmware writes ``MODE`` to the other clock, and core_rst_n is released
-on that clock. hresetn need not be asserted.
+At power-up, with clk_a and hclk running, the chip asserts hresetn and core_rst_n together for
+at least 8 hclk cycles, with s_aresetn asserted too. This is the init. It starts core_clk on
+clk_a, so clk_b need not run yet. The three resets can then be released in any order.
 
-Scan. ``test_mode`` is 1 only in S and is held static. The reset synchronizers hold every domain
-released while it is 1, and scan_clk drives the core, stream and AHB roots.
+After the release:
+
+* ``hreadyout`` is low for two hclk cycles after hresetn rises.
+* A MODE write is refused while ``STATUS.IDLE`` reads 0, which lasts about four hclk cycles after
+  core_rst_n rises, so firmware waits for IDLE first.
+* The stream source starts with one framing word carrying ``tlast`` (see `Stream source`_).
+
+Any one reset can then be asserted alone, to the effect given above. The init is formed
+asynchronously from the overlap of hresetn and core_rst_n, so any overlap of the two resets
+resets ``MODE.SELECT`` and the mux.
+
+A dead PLL is left as follows. When the selected PLL stops, ``STATUS.CLK_A_STOPPED`` or
+``CLK_B_STOPPED`` rises. The chip asserts core_rst_n, and firmware writes ``MODE`` to the other
+clock, which the register file accepts directly while core_rst_n is asserted and the selected
+clock is reported stopped. core_rst_n is released once ``STATUS.CLK_B_ACTIVE`` shows the new
+branch. hresetn stays released.
+
+Second channel and dac_sync
+===========================
+
+The two copies are aligned by ``dac_sync`` alone.
+
+* ``dac_sync`` is a single-cycle pulse launched on the converter's capture clock. It is registered
+  at the port and not synchronized, so it must reach both copies within the port delays above,
+  and both must register it on the same core edge. Where both channels share one converter
+  clock, the skew between the two copies' clock pins comes out of the same port slack.
+* An armed copy starts at the first registered pulse S, and ``dac_valid`` rises at S + 20. Every
+  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-2), so the
+  copies stay aligned in either mode.
+* To hop both channels on one cycle, firmware sets ``CTRL.SYNC_APPLY`` in both copies, writes
+  the staged settings, writes APPLY in both, and reads ``STATUS.APPLY_PENDING`` as 1 in both
+  before the converter's next pulse. Both sets become active at S + 2 of that pulse, whatever
+  the timing of the two AHB writes.
 
 Stream source
 =============
 
-The block expects the stream source to do the following.
+The block expects the following of the stream source.
 
-* Send samples in blocks of 1,024 words (4,096 samples), with ``s_axis_tlast`` on the last word.
-* After every reset of the stream side (s_aresetn or core_rst_n), send one framing word with
-  ``tlast`` before the first block. Its data is not used, because the block discards words up to
-  and including the first ``tlast`` it sees.
-* Hold each word until ``s_axis_tready`` is high. ``tready`` stays low while either reset is
+* Blocks of 1,024 words (4,096 samples) with ``s_axis_tlast`` on the last word.
+* One framing word with ``tlast`` before the first block after every reset of the stream side
+  (s_aresetn or core_rst_n). Its data is not used, because the block discards words up to and
+  including the first ``tlast`` it sees.
+* Each word held until ``s_axis_tready`` is high. ``tready`` is low while either reset is
   asserted and while no half of the playback memory is free.
-* Average at least one word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in F2,
-  56% and 49% of the s_clk word rate) when playback runs straight through both halves, or
-  playback underflows.
+* On average at least one word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in
+  F2) while playback runs through both halves, or playback underflows.
 
 The chip must therefore tell the stream source about a core_rst_n as well as about s_aresetn.
 
@@ -131,26 +267,311 @@ AHB
 
 The block decodes a 4 KB window (``haddr[11:0]``) and takes word accesses only. An access that
 needs the core can hold ``hreadyout`` low for 64 wait states (256 ns) and then end with the
-two-cycle ERROR if the core did not answer. The interconnect and the firmware's bus timeouts
+two-cycle ERROR if the core has not answered. The interconnect and the firmware's bus time-outs
 must allow for this.
 
-Power
-=====
+Power and IR drop
+=================
 
 The block's supply pins are its M7 straps for VDD and VSS, one pair about every 10.8 um across
-the block. Inside, M5 and M6 straps and the M1 and M2 rails carry the supply down, with M5 straps
-across the SRAMs' M4 pins. The block's own limit is 3% of the supply (18.9 mV at SS) on each
-rail, counted from its M7 pins down. The drop in the chip's grid above those pins adds to it and
-must fit in the chip's own share. The chip should therefore connect its upper grid to the M7
-straps along their whole length, because an M7 strap fed only at the block edge would drop far
-more than the block's own limit.
+the block (18 pin shapes on each net). Below them, M5 and M6 straps and the M1 and M2 rails carry
+the supply, with M5 straps across the SRAMs' M4 pins.
 
-The nine SRAMs take 4 mW each. The cells' power comes from the workload run (see runs/).
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
 
-Hand-off
-========
+   * - Figure (build-2 sign-off, F1 at SS)
+     - Value
+     - Limit
+   * - power on the workload run
+     - 86.1 mW
+     -
+   * - of which the nine SRAMs, as the command counts them
+     - 64.5 mW
+     -
+   * - of which leakage
+     - 1.9 mW
+     -
+   * - static IR drop on VSS, from the M7 pins down
+     - 1.94% (12.2 mV)
+     - 3% (18.9 mV)
+   * - static IR drop on VDD, from the M7 pins down
+     - 0.95% (6.0 mV)
+     - 3% (18.9 mV)
 
-The block is handed over as its routed database, GDS, LEF, Liberty, netlist, SPEF and one set of
-constraints for each mode (F1, F2 and S). Every timing exception in the constraints carries a
-written reason. The crossings inside the block are bounded by max-delay exceptions rather than
-cut, and chip-level timing must keep them.
+All of these are estimates. The SRAM power is the 4 mW a macro given in the limits, and the
+activity comes from a simulation without cell delays, which leaves glitch power out. Both
+copies together draw about twice the figure.
+
+The drop is worst at the segment table SRAM on both rails. It is the block's own share, counted
+with ideal supplies at its M7 pins. The drop in the chip's grid above those pins adds to it and
+must fit in the chip's own budget. The chip should connect its upper grid to the M7 straps along
+their whole length, because a strap fed only at the block edge would drop far more than the
+block's limit.
+
+Scan
+====
+
+The block has full scan on 16 chains, stitched by the flow after placement. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Lengths are from the stitch, which gave the same chains in
+build-1 and build-2 (5,702 scan flops). The polarity is the one the scan shift simulation traced
+on build-2's final netlist. An inverting chain returns the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Tree
+     - Flops each
+     - Polarity
+   * - 0 to 11
+     - core
+     - 359 (even k), 360 (odd k)
+     - even k inverting, odd k true
+   * - 12, 13
+     - stream
+     - 353
+     - inverting
+   * - 14
+     - stream
+     - 354
+     - true
+   * - 15
+     - AHB
+     - 328
+     - true
+
+The 34 flops of the clock mux and the reset synchronizers are not on a chain.
+
+Shift works as follows.
+
+* ``test_mode`` is 1 for the whole test and is held static. scan_clk then reaches the core tree
+  through the mux's final gate and the stream and AHB trees through their bypasses, and no
+  functional clock reaches any of them.
+* ``scan_en`` is 1 during shift. Every SRAM is disabled meanwhile.
+* scan_clk runs at 200 MHz at most. ``scan_in`` and ``scan_out`` have half of its period each
+  outside the block.
+* Each ``scan_out`` is gated with ``scan_en`` and buffered, so it reads 0 whenever ``scan_en`` is
+  0, in F1 and F2 as well. The tester strobes it only with ``scan_en`` at 1.
+* A load takes 360 scan_clk cycles, 1.8 us at 200 MHz.
+
+The S constraints hold ``scan_en`` at 1, so the capture cycle has no mode of its own in the
+hand-off. In build-2 hold in S misses by 2.0 ps at FF on seven paths from the register file's
+staged settings into the core's pending set. They end on the D pins of scan flops, which take no
+part in a shift, so they bear on the capture cycle only.
+
+In F1 and F2 the chip must hold ``test_mode`` and ``scan_en`` at 0.
+
+Timing exceptions
+=================
+
+Every exception in the constraints is listed below with its reason and what backs it. Those
+under `Domain crossings`_ are in F1 and F2 only. In S the core, stream and AHB trees all carry
+scan_clk, so the constraints leave those exceptions out and the paths are timed as single-clock
+paths. The crossings inside the block are bounded by a max delay and never cut, and chip-level
+timing must keep them.
+
+Sign-off's exceptions check passed in build-2: each of the 48 exceptions has a written reason
+and matches real paths, and none is a blanket.
+
+Mode settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Constraint
+     - Modes
+     - Reason
+     - Backed by
+   * - ``test_mode`` at 0
+     - F1, F2
+     - The test clock bypasses stay closed in functional mode.
+     - Static pin held by the chip (see `Scan`_). Clock mux bench, test mode.
+   * - ``scan_en`` at 0
+     - F1, F2
+     - Scan flops take their D inputs in functional mode.
+     - Static pin held by the chip.
+   * - ``u_clock_mux.u_final_gate/B2`` at 0
+     - F1
+     - clk_b's branch of the final gate is stopped, so clk_a alone clocks the core.
+     - Clock mux bench: core_clk follows the selected clock after every switch, and no phase is
+       shorter than 444 ps. The core is idle or in reset during a switch, because MODE is
+       accepted only then.
+   * - ``u_clock_mux.u_final_gate/A2`` at 0
+     - F2
+     - clk_a's branch is stopped, so clk_b alone clocks the core.
+     - As for B2.
+   * - ``test_mode`` at 1
+     - S
+     - scan_clk passes the final gate and both bypasses.
+     - Clock mux bench, test mode. Scan shift simulation on the final netlist.
+   * - ``scan_en`` at 1
+     - S
+     - Every scan flop shifts from its SI input.
+     - Scan shift simulation on the final netlist (own checks, build-2).
+
+Reset ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Constraint
+     - Modes
+     - Reason
+     - Backed by
+   * - core_rst_n to each clock it clears (core, s_clk, hclk, clk_a, clk_b): max delay of that
+       clock's period, and hold cut
+     - all
+     - The reset is released through a synchronizer in every domain it clears, and reaches the
+       mux flops only as part of the init.
+     - Crossings check, reset scheme (18 crossings of the three resets in build-2). The init
+       into the mux's flops is an "other" entry (32 crossings), which the check lists but does
+       not verify, and the clock mux bench asserts the init in each mode. Bench core_reset.
+   * - hresetn to hclk, clk_a and clk_b: as above
+     - all
+     - As above.
+     - As above, and bench ahb_reset.
+   * - s_aresetn to the core and s_clk: as above
+     - all
+     - As above.
+     - Crossings check, reset scheme. Bench stream_reset.
+
+Domain crossings
+----------------
+
+Each row is one ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the
+same paths. The bound is met in build-2's sign-off, in F1 and F2 at every corner. The crossings
+check verifies the structure of each scheme. It does not verify Gray coding or that held data
+stays still, so those rest on the RTL and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Paths, bound
+     - Scheme
+     - Reason
+     - Backed by
+   * - Gray write pointer into ``u_stream_rx.u_write_gray_sync``, the shorter of the core and
+       s_clk periods
+     - synchronizer
+     - Two steps of the pointer must never reach the first stage at once.
+     - Crossings check (10 crossings). The Gray code is registered, so it cannot glitch. Benches
+       workload, f2_stream and stream_reset.
+   * - Gray read pointer into ``u_stream_rx.u_read_gray_sync``, as above
+     - synchronizer
+     - As above.
+     - As above.
+   * - ``u_stream_rx.fifo_data_q`` into ``u_fill``, core period
+     - held data
+     - A word is read only after the synchronized write pointer has passed it.
+     - Crossings check (1,264 crossings). Benches workload, f2_stream and stream_reset, every
+       group against the model.
+   * - ``u_regs.core_request`` into its synchronizer, core period
+     - synchronizer
+     - Four-phase request of the core access.
+     - Crossings check. Benches mode_apply and sync_apply.
+   * - ``u_regs.select_b`` into ``u_core_cfg.u_select_sync``, core period
+     - synchronizer
+     - MODE.SELECT changes only while the core is idle.
+     - Crossings check. Benches f2_stream and dead_clock.
+   * - operation, index and write data into ``u_core_cfg.command_*``, core period
+     - held data
+     - Held from before the request rises until its acknowledge.
+     - Crossings check (43 crossings). Benches mode_apply and ahb_reset.
+   * - hclk into ``u_core_cfg.pending_set``, core period
+     - held data
+     - The staged settings are held while a request is up and taken only by an apply.
+     - Crossings check (199 crossings). Bench ahb_reset (hresetn at 12 points across an apply,
+       never a mixed set), bench sync_apply.
+   * - ``u_core_cfg.acknowledge`` into its synchronizer, hclk period
+     - synchronizer
+     - Four-phase acknowledge of the core access.
+     - Crossings check. Benches mode_apply and sync_apply.
+   * - core clock into ``u_regs.u_core_status_sync``, hclk period
+     - synchronizer
+     - Status levels read back in STATUS and CTRL.
+     - Crossings check (8 crossings). The benches poll STATUS.
+   * - ``u_core_cfg.response_*`` into hclk, hclk period
+     - held data
+     - The response is held while the acknowledge is up and read after it is synchronized.
+     - Crossings check (38 crossings). Bench mode_apply (table reads).
+
+Clock mux
+---------
+
+These exceptions are in every mode, since clk_a and clk_b clock the mux's own flops in S too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Paths, bound
+     - Scheme
+     - Reason
+     - Backed by
+   * - clk_a and clk_b into ``u_regs.u_clock_status_sync``, hclk period
+     - synchronizer
+     - Stopped flags and the active branch, read back in STATUS.
+     - Crossings check (3 crossings). Bench dead_clock.
+   * - select and the other branch's enables into ``enable_a_stage1`` and ``enable_b_stage1``,
+       the period of the stage's own clock
+     - other
+     - Each falling-edge enable chain starts only once both stages of the other are low.
+     - Listed, not verified by the crossings check. Clock mux bench, 1,000 switches each way at
+       random phase, shortest phase 444.4 ps.
+   * - ``toggle_a_reg`` and ``toggle_b_reg`` into the other clock's synchronizer, the watching
+       clock's period
+     - synchronizer
+     - Each clock's toggle is watched by the other clock's stopped-clock detector.
+     - Crossings check (2 crossings). Clock mux bench, stopped clocks.
+   * - ``clk_a_stopped`` and ``clk_b_stopped`` into the enable chain they clear, that chain's
+       clock period
+     - other
+     - A stopped flag clears the chain of a clock that has no edges, so the chain cannot go
+       metastable.
+     - Listed, not verified by the crossings check. Clock mux bench, stopped clocks. Bench
+       dead_clock.
+
+Sign-off entries
+----------------
+
+Besides the ``[[crossing]]`` entries of the rows above, the sign-off configuration lists two
+items that are not SDC exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Entry
+     - Reason
+     - Backed by
+   * - scan ports inserted at layout, compared with ``scan_en`` at 0
+     - The flow swaps the functional flops for scan flops and stitches the chains after
+       placement, so the RTL has no chains.
+     - Equivalence and RTL checks in build-2. Scan shift simulation.
+   * - ``htrans[0]`` is never read
+     - ``htrans[1]`` alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY.
+     - Structure check. The AHB-Lite coding of ``htrans``.
+
+Single-clock paths
+------------------
+
+No exception lies inside one clock, and there is no multicycle path. We checked this with
+OpenSTA on build-2's final database in each mode. For every exception the clocks of the
+registers at its start and at its end were found, and the two sets never share a clock (46
+exceptions in F1, 46 in F2 and 24 in S). The reset exceptions start at unclocked ports. In S the
+crossing exceptions are absent, and those of the clock mux join clk_a, clk_b and scan_clk, which
+are different clocks.
+
+The flow has a scan-mode file of its own, constraints/s_flow.sdc, which sign-off does not read.
+It sources the S constraints, frees ``scan_en`` and holds the SE pins of the scan flops at 1
+instead. The flow's timer gives no clock edge to a register behind a clock gate whose test
+enable is held by case analysis, so with ``scan_en`` itself held those registers would go
+untimed in the flow.
