@@ -219,9 +219,15 @@ After the release:
   core_rst_n rises, so firmware waits for IDLE first.
 * The stream source starts with one framing word carrying ``tlast`` (see `Stream source`_).
 
-Any one reset can then be asserted alone, to the effect given above. The init is formed
-asynchronously from the overlap of hresetn and core_rst_n, so any overlap of the two resets
-resets ``MODE.SELECT`` and the mux.
+Any one reset can then be asserted alone, to the effect given above.
+
+Reset separation. The block's init is the OR of the two pins (``hresetn | core_rst_n``), and an
+assertion of either of them and a release of the other must therefore be at least 2 ns apart.
+Nearer together, the OR gate can put out a short low pulse on the init, which returns the mode
+select to F1 and clears the clock mux's stopped-clock detectors although the chip never held both
+resets. The two pins reach that gate within a few hundred ps of each other at the SS and FF
+corners, and 2 ns keeps either order well clear of that skew. When the assertion comes first the
+two resets overlap, and that overlap is an init that must last the 8 hclk cycles of power-up.
 
 A dead PLL is left as follows. When the selected PLL stops, ``STATUS.CLK_A_STOPPED`` or
 ``CLK_B_STOPPED`` rises. The chip asserts core_rst_n, and firmware writes ``MODE`` to the other
@@ -573,5 +579,5 @@ are different clocks.
 The flow has a scan-mode file of its own, constraints/s_flow.sdc, which sign-off does not read.
 It sources the S constraints, frees ``scan_en`` and holds the SE pins of the scan flops at 1
 instead. The flow's timer gives no clock edge to a register behind a clock gate whose test
-enable is held by case analysis, so with ``scan_en`` itself held those registers would go
-untimed in the flow.
+enable is held by case analysis, so with ``scan_en`` itself held 940 registers of build-2's tree
+would go untimed in the flow. The file adds no exception.
