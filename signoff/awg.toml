@@ -127,3 +127,30 @@ reason = "a stopped flag clears the enable chain of a clock that has no edges, s
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
+# FAULTS
+[[fault]]
+name = "mux_no_interlock"
+patch = "tests/faults/mux_no_interlock.patch"
+command = "make mux-bench"
+says = "phase of"
+
+[[fault]]
+name = "lane_carry"
+patch = "tests/faults/lane_carry.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/break_scan_chain.py build/flow/7_eco.v link"
+command = "make own-scan"
+says = "stops at net scan_link_cut"
+needs = ["build/flow/7_eco.v"]
+
+[[fault]]
+name = "scan_enable_stuck"
+build = "python3 tests/faults/break_scan_chain.py build/flow/7_eco.v enable"
+command = "make own-scan"
+says = "gave the pattern back wrongly"
+needs = ["build/flow/7_eco.v"]
+release = true
