@@ -40,9 +40,12 @@ with a list of checksums.
    * - views/awg_top_ff.lib
      - ``make views``
      - chip timing at FF, hold in F1 and F2
-   * - netlist, SPEF, DEF
+   * - netlist, SPEF
      - ``make handoff``
-     - flat chip timing in every mode and corner, and the chip's DEF
+     - flat chip timing in every mode and corner
+   * - DEF
+     - ``make handoff``
+     - the block's placed pins and routing in the chip's floorplan
    * - GDS, routed database
      - ``make handoff``
      - chip assembly, DRC and LVS
@@ -146,7 +149,7 @@ Converter clock
 The converter's capture clock must arrive 200 ps after the block's clk_a or clk_b pin, in both
 modes and at every corner. The port budget of 65% of the core period is counted from that clock.
 The port delays in the F1 and F2 constraints already include the 200 ps, so chip timing must not
-add it again: ``dac_clk`` has no latency, and the delays are stated against the block's pin.
+add it again. ``dac_clk`` has no latency, and the delays are stated against the block's pin.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +202,7 @@ Resets
        its active settings and run state, and a core request already raised completes.
    * - hresetn and core_rst_n
      - all
-     - The init: everything above, ``MODE.SELECT`` back to F1, and the mux moves core_clk to
+     - The init. It does all of the above, returns ``MODE.SELECT`` to F1 and moves core_clk to
        clk_a.
 
 All three are active low, asserted asynchronously and released synchronously inside the block.
@@ -379,8 +382,8 @@ scan_clk, so the constraints leave those exceptions out and the paths are timed 
 paths. The crossings inside the block are bounded by a max delay and never cut, and chip-level
 timing must keep them.
 
-Sign-off's exceptions check passed in build-2: each of the 48 exceptions has a written reason
-and matches real paths, and none is a blanket.
+Sign-off's exceptions check passed in build-2. Each of the 48 exceptions it counts has a written
+reason and matches real paths, and none is a blanket.
 
 Mode settings
 -------------
@@ -404,8 +407,8 @@ Mode settings
    * - ``u_clock_mux.u_final_gate/B2`` at 0
      - F1
      - clk_b's branch of the final gate is stopped, so clk_a alone clocks the core.
-     - Clock mux bench: core_clk follows the selected clock after every switch, and no phase is
-       shorter than 444 ps. The core is idle or in reset during a switch, because MODE is
+     - The clock mux bench checks that core_clk follows the selected clock after every switch
+       and that no phase is shorter than 444 ps. The core is idle or in reset during a switch, because MODE is
        accepted only then.
    * - ``u_clock_mux.u_final_gate/A2`` at 0
      - F2
@@ -431,21 +434,21 @@ Reset ports
      - Modes
      - Reason
      - Backed by
-   * - core_rst_n to each clock it clears (core, s_clk, hclk, clk_a, clk_b): max delay of that
+   * - core_rst_n to each clock it clears (core, s_clk, hclk, clk_a, clk_b), bounded by that
        clock's period, and hold cut
      - all
      - The reset is released through a synchronizer in every domain it clears, and reaches the
        mux flops only as part of the init.
-     - Crossings check, reset scheme (18 crossings of the three resets in build-2). The init
+     - Crossings check, reset scheme (18 crossings in build-2). The init
        into the mux's flops is an "other" entry (32 crossings), which the check lists but does
        not verify, and the clock mux bench asserts the init in each mode. Bench core_reset.
-   * - hresetn to hclk, clk_a and clk_b: as above
+   * - hresetn to hclk, clk_a and clk_b, bounded as above
      - all
      - As above.
      - As above, and bench ahb_reset.
-   * - s_aresetn to the core and s_clk: as above
+   * - s_aresetn to the core and s_clk, bounded as above
      - all
-     - As above.
+     - The reset is released through a synchronizer in the core and in s_clk.
      - Crossings check, reset scheme. Bench stream_reset.
 
 Domain crossings
@@ -571,8 +574,9 @@ Single-clock paths
 
 No exception lies inside one clock, and there is no multicycle path. We checked this with
 OpenSTA on build-2's final database in each mode. For every exception the clocks of the
-registers at its start and at its end were found, and the two sets never share a clock (46
-exceptions in F1, 46 in F2 and 24 in S). The reset exceptions start at unclocked ports. In S the
+registers at its start and at its end were found, and the two sets never share a clock. The
+constraints expand to 46 ``set_max_delay`` and ``set_false_path`` commands in F1, 46 in F2 and 24
+in S. The reset exceptions start at unclocked ports. In S the
 crossing exceptions are absent, and those of the clock mux join clk_a, clk_b and scan_clk, which
 are different clocks.
 
