@@ -233,3 +233,29 @@ is made.
      - mode_apply (a write of 1 to bit 7 leaves it 0 and LATE_DONE set), and the register file's
        unit bench (``make regs-unit``), in which a late MODE write that the core refuses leaves
        ``CORE_BUSY``, LATE_DONE and bit 7 clear
+   * - 23
+     - The init is the OR of the two reset pins (``init_n = hresetn | core_rst_n``). When one
+       reset is asserted as the other is released, the gate can put out a short low pulse on
+       ``init_n`` that returns the mode select to F1 and clears the clock mux's stopped-clock
+       detectors, although the chip never meant an init.
+     - moderate
+     - The RTL is kept. An assertion of one of the two resets and a release of the other must be
+       at least 2 ns apart (Integration notes, Reset order).
+     - clock mux bench (in F2, core_rst_n released 2 ns before hresetn is asserted, and hresetn
+       released 2 ns before core_rst_n is asserted: ``init_n`` never falls, the select and
+       ``enable_b_status`` stay on clk_b, core_clk follows clk_b and every phase is at least
+       444 ps)
+   * - 24
+     - With the mutant draw of seed 2, three register file mutants survived the testbench: the
+       W1C decode of LATE_REFUSED stuck at 1, the reset value of the staging clear that follows
+       hresetn inverted, and the acknowledge term of the time-out flag under hresetn dropped. The
+       last two show only when hresetn ends with a request still up or in the cycle where its
+       acknowledge has arrived.
+     - minor
+     - LATE_REFUSED is removed (row 22). ahb_reset adds a sweep in which an apply times out with
+       core_clk stopped, hresetn is asserted, the core acknowledges while hclk stands still, and
+       hresetn is released 0 to 3 hclk edges later. Each release checks LATE_DONE,
+       ``CORE_BUSY`` and the staging registers.
+     - ahb_reset. The mutant check catches 30 of 30 and 20 of 20 control mutants with seed 2 and
+       29 of 30 and 20 of 20 with seed 1, whose survivor is the lane 2 parabola mutant listed
+       with the testbench's known weaknesses (it changes no sample for any of the 65,536 phases)

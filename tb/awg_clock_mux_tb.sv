@@ -10,6 +10,7 @@ module awg_clock_mux_tb;
   localparam real FOLLOW_DELAY = 0.001;
   localparam int SWITCHES_EACH_WAY = 1000;
   localparam int STOP_DETECT_LIMIT = 24;  // cycles of the watching clock
+  localparam real RESET_SEPARATION = 2.0; // least time from one reset's release to the other's assertion
 
   // DUT AND STIMULUS
   logic clk_a;
@@ -249,6 +250,51 @@ module awg_clock_mux_tb;
     if (enable_b_status !== status_before) fail("a single reset moved the mux");
   endtask
 
+  // SEPARATED RESETS
+  // One reset is released and the other asserted RESET_SEPARATION later, in
+  // F2, which must not be an init. Every fall of init_n clears the select
+  // here, as the init reset synchronizer does in the register file, so a
+  // pulse also shows as the mux leaving clk_b.
+  int init_falls = 0;
+  bit init_clears_select = 1'b0;
+
+  always @(negedge init_n) begin
+    init_falls++;
+    if (init_clears_select) select_b = 1'b0;
+  end
+
+  task automatic separated_resets(bit core_released_first);
+    int falls_before;
+    select_b = 1'b1;
+    settle_and_follow(SOURCE_B);
+    init_clears_select = 1'b1;
+    falls_before = init_falls;
+
+    #(random_time(0.0, 3.0));
+    if (core_released_first) core_rst_n = 1'b0;
+    else hresetn = 1'b0;
+    #(random_time(10.0, 20.0));
+    if (core_released_first) begin
+      core_rst_n = 1'b1;
+      #(RESET_SEPARATION);
+      hresetn = 1'b0;
+    end else begin
+      hresetn = 1'b1;
+      #(RESET_SEPARATION);
+      core_rst_n = 1'b0;
+    end
+    #(random_time(10.0, 20.0));
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    #(random_time(10.0, 20.0));
+
+    if (init_falls != falls_before)
+      fail($sformatf("init_n fell %0d times with the resets %0.1f ns apart", init_falls - falls_before, RESET_SEPARATION));
+    if (select_b !== 1'b1) fail("the select left clk_b with the resets apart");
+    if (enable_b_status !== 1'b1) fail("the mux left clk_b with the resets apart");
+    init_clears_select = 1'b0;
+  endtask
+
   task automatic reset_cases();
     single_reset(1'b1);
     single_reset(1'b0);
@@ -410,6 +456,10 @@ module awg_clock_mux_tb;
 
     $display("random switching");
     random_switches(SWITCHES_EACH_WAY - SWITCHES_EACH_WAY / 2);
+
+    $display("separated resets in F2, %0.1f ns apart", RESET_SEPARATION);
+    separated_resets(1'b1);
+    separated_resets(1'b0);
     #50.0;
 
     $display("switches to clk_b %0d, to clk_a %0d", switches_to_b, switches_to_a);

@@ -297,11 +297,6 @@ module awg_tb;
   //   phase, so the clamp arms are never taken.
   // - The reset of the select synchronizer in awg_core_cfg acts for one edge
   //   after core_rst_n, while every group is invalid.
-  // - The hresetn sweep of ahb_reset never leaves a request up when the reset
-  //   ends, because the request completes within the pulse. LATE_DONE after
-  //   hresetn, the clearing of the staging registers once such a request
-  //   drops, and the cycle in which the acknowledge has arrived but the
-  //   request is still up, are not met.
 
   // RUN SELECTION
   initial begin

@@ -456,6 +456,7 @@
     int target;
     int applied;
     int group;
+    int late;
     real delay;
     bit error;
     logic [31:0] data;
@@ -516,6 +517,41 @@
     if (applied == 0 || applied == trials)
       fail($sformatf("the sweep applied %0d of %0d sets; it must see both outcomes", applied, trials));
     stop_playback();
+
+    // hresetn ends around the late acknowledge of a timed-out apply
+    // hclk stands still while the core acknowledges, so the release lands on
+    // a known hclk edge after the acknowledge. Release 0 leaves the request up
+    // when the reset ends, and release 1 ends the reset in the cycle where the
+    // acknowledge has arrived but the request is still up.
+    late = 0;
+    for (int release_edges = 0; release_edges < 4; release_edges++) begin
+      stage_settings(release_edges % 2, 1'b0);
+      clk_a_on = 1'b0;
+      hclk_wait(40);
+      ahb::write_error(REG_APPLY, 32'h1, AHB_TIMEOUT + 1);
+      ahb::expect_value(REG_STATUS, 32'h1 << ST_CORE_BUSY, 32'h1 << ST_CORE_BUSY);
+      hresetn = 1'b0;
+      hclk_wait(3);
+      hclk_on = 1'b0;
+      clk_a_on = 1'b1;
+      #(60.0);
+      hclk_on = 1'b1;
+      hclk_wait(release_edges);
+      hresetn = 1'b1;
+
+      ahb::wait_status(ST_CORE_BUSY, 1'b0, 16, "late apply done after hresetn");
+      ahb::read(REG_STATUS, data);
+      if (data[ST_LATE_DONE] !== (release_edges == 0))
+        fail($sformatf("hresetn released %0d hclk edges after the acknowledge: LATE_DONE %b", release_edges,
+                       data[ST_LATE_DONE]));
+      if (data[ST_LATE_DONE] === 1'b1) late++;
+      staging_check();
+      ahb::write(REG_STATUS, 32'h1 << ST_LATE_DONE);
+      ahb::expect_value(REG_STATUS, 32'h0, (32'h1 << ST_LATE_DONE) | (32'h1 << ST_CORE_BUSY));
+      $display("ahb_reset: hresetn released %0d hclk edges after the acknowledge: %s", release_edges,
+               data[ST_LATE_DONE] ? "LATE_DONE" : "done within the reset");
+    end
+    if (late == 0) fail("no release left the apply outstanding after hresetn");
   endtask
 
   // DEAD PLL
