@@ -71,10 +71,10 @@ is made.
      - ``CTRL.RUN`` starts and stops playback. A MODE write is refused with ERROR and no side
        effect unless the core is idle, and the core checks again. A timed-out request stays up
        until its acknowledge, other core accesses answer ERROR at once meanwhile, and
-       ``LATE_DONE`` or ``LATE_REFUSED`` records the outcome.
+       ``LATE_DONE`` records whether it took effect (see row 22).
      - mode_apply (MODE write while playing, then an FTW apply and a table read, then a table
        write with core_clk stopped that times out and completes with ``LATE_DONE``). No run
-       covers ``LATE_REFUSED`` or a refusal by the core itself.
+       reaches a refusal by the core itself.
    * - 7
      - With 300 words of a block in the fill half and 16 in the FIFO, core_rst_n alone clears
        both while the fabric goes on at word 316. That word becomes word 0 of the next half, and
