@@ -1,16 +1,20 @@
 # SIGNOFF
 # Rebuilds every stage that is out of date, up to the ECO's layout, then runs
 # the sign-off command in every mode and corner and the project's own checks
-# on it. The command's verdict and the own checks are both reported; either
-# failing fails the target. Another layout is judged with, for example,
-# make signoff-only SIGNOFF_STAGE=6_final.
+# on it, and writes the hand-off views of that layout and reads them back.
+# The command's verdict, the own checks and the views are all reported; any
+# of them failing fails the target. Another layout is judged with, for
+# example, make signoff-only SIGNOFF_STAGE=6_final.
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STAGE ?= 7_eco
 
 .PHONY: signoff signoff-only
-signoff: eco ## the whole flow to GDS and the ECO, then sign-off and the own checks
-	$(MAKE) --no-print-directory signoff-only
+signoff: eco ## the whole flow to GDS and the ECO, then sign-off, the own checks and the hand-off views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-only || status=1; \
+	$(MAKE) --no-print-directory views views-check || status=1; \
+	exit $$status
 
 signoff-only: ## sign-off and the own checks on the layout as it stands (SIGNOFF_STAGE picks it)
 	@status=0; \
