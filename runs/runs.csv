@@ -22,3 +22,4 @@ final-3,2026-12-21,f59d631,final,-23.2,-45.9,17.0,,0,13758,"build-1; F1 at SS wi
 eco-2,2026-12-21,4a986fa,eco,4.4,0.0,3.2,,0,13758,"build-1; 3 cells swapped to a faster flavour; the first try at d6c9ef6 left 8 nets open"
 signoff-build1,2026-12-21,4a986fa,signoff,4.4,0.0,-4.1,0,0,13758,"build-1, make signoff: 25 checks pass; slack fails on S-mode hold (-4.1 ps), electrical on the scan_out port buffers; record has no row yet; own checks 8 of 8"
 signoff-build2,2026-12-21,2cd91cd,signoff,3.0,0.0,-2.0,0,0,13787,"build-2, one make signoff from a clean checkout: 26 checks pass; slack fails on S-mode hold at FF (-2.0 ps, 7 endpoints behind a tied clock gate); record had no csv in that checkout; own checks 8 of 8"
+views-1,2026-12-21,1a1349c,views,42.4,,12.1,,,,"build-2 layout (2cd91cd); LEF and Liberty at SS, TT and FF read back; worst port setup through the SS model (F1) and worst port hold through the FF model (F2); inputs 12 to 34 ps and hold 4 to 73 ps more optimistic than sign-off, since the models carry no derate and one delay an arc"
