@@ -118,3 +118,9 @@ max = 24.0
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0.0
+
+# Outline declared at RTL freeze: 3:2, 54% starting utilization,
+# die 192.132 x 128.790 um
+[[goal]]
+figure = "die_area_um2"
+max = 24745.0
