@@ -53,7 +53,24 @@ with a list of checksums.
      - ``make handoff``
      - the mode settings and exceptions that chip timing must keep (see `Timing exceptions`_)
 
-Scan shift (S) is timed flat, from the netlist, the SPEF and the S constraints.
+``make views`` copies the layout of the signed-off stage into build/views and writes the LEF and
+the three Liberty models from it, and ``make views-check`` reads them back. The LEF abstract is
+192.132 x 128.790 um. Its signal pins are on M4 at the east and west edges and on M5 at the north
+and south edges, VDD and VSS are the M7 straps, and M1 to M7 are obstructed over the whole
+outline, so the chip routes over the block on M8 and M9 only.
+
+The Liberty models are written one corner a session, because with several corners loaded the fast
+model takes the slow clock-to-output. Each model holds the arcs of F1 and F2 together, against
+clk_a and clk_b, so in each mode the chip's constraints cut the paths of the core clock that is
+stopped. The models carry none of the block's derates and only the late delay of each arc, so we
+use them for setup and time hold at the block's ports flat, from the netlist and SPEF. S has no
+model and is timed flat too. The kit has one set of extraction rules, so the one SPEF serves every
+corner. runs/views-1.rst compares the port slacks through the models with the block's own
+sign-off figures.
+
+The mode constraints call ``at_mean_arrival`` from the sign-off tool's SDC helpers
+(/opt/signoff/sdc.tcl), which place a port budget on the mean arrival of its tree. A chip flow
+without that tool must replace the call with a clock latency of the same value.
 
 Pins
 ====
