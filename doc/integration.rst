@@ -69,8 +69,9 @@ corner. runs/views-1.rst compares the port slacks through the models with the bl
 sign-off figures.
 
 The mode constraints call ``at_mean_arrival`` from the sign-off tool's SDC helpers
-(/opt/signoff/sdc.tcl), which place a port budget on the mean arrival of its tree. A chip flow
-without that tool must replace the call with a clock latency of the same value.
+(/opt/signoff/sdc.tcl). It refers a port budget to the clock pin of the register whose arrival is
+nearest the mean of its tree (``-reference_pin``). A chip flow without that tool must name such a
+pin itself, or count the tree's mean insertion delay into the budget.
 
 Pins
 ====
