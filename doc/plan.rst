@@ -978,6 +978,17 @@ Clock OCV on the part of the tree that launch and capture do not share costs up 
 stage meet. The longest stages therefore use LVT flops, which leave 96 ps. F2 adds 124.6 ps to
 every stage.
 
+The flow picks the LVT flops itself, once the clock tree is built. Every scan flop that launches
+or captures a path with less than 30 ps of setup slack in F1 at SS (``LVT_FLOP_SLACK_PS``) is
+swapped for its LVT twin, with the same footprint. From the kit's Liberty at SS with 8 fF, the LVT
+SDFHx1 is 15.9 ps faster from clock to output (45.9 against 61.8 ps) and needs 10.2 ps less setup
+(32.5 against 42.7 ps). At FF it is 4.8 ps faster (25.0 against 29.8 ps), which the hold repair
+that follows pays for. The rule takes the converter outputs too whenever their slack after the
+tree is under 30 ps, as it was in build-3 for all 56 ``dac_data`` flops and ``dac_valid``. In
+build-3 the rule swapped 777 of the 5,701 scan flops, most of them in the interpolator's sums, the
+lanes' parabola and magnitude stages, the equalizer's rows and the accumulator's loop and lane
+phases.
+
 The SRAM read stage (E0 to E1) starts with the SRAM's 218 ps clock-to-output (229 ps derated,
 typical-only view, an estimate). With the first mux stage at the channel mouth it keeps about
 500 ps of its 862 ps.
