@@ -42,3 +42,15 @@ export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 # margin for the gap between the flow's extraction and sign-off's.
 export ECO_MOVES ?= vt_swap
 export ECO_SETUP_MARGIN_PS ?= 5
+# A round before the swaps can add cells. It repairs setup in F1 and hold in
+# each mode listed, and gives a delay cell to each hold endpoint that the
+# repair leaves. No mode is listed, so the round copies the final layout
+# through, because its detailed route has not yet ended clean on this block
+# (runs/eco-2.rst). ECO_CELL_MODES="F1 F2 S" runs it.
+export ECO_CELL_MODES ?=
+export ECO_HOLD_MARGIN_PS ?= 5
+export ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+# Each try of its detailed route is bounded, and the nets that a try leaves
+# with violations lose their wires for the next.
+export ECO_ROUTE_ITERATIONS ?= 10
+export ECO_ROUTE_TRIES ?= 3

@@ -20,14 +20,14 @@ foreach tag {LVT RVT SLVT} {
 read_liberty -corner fast $lib_dir/fakeram_256x64.lib
 read_liberty -corner fast $lib_dir/fakeram7_256x32.lib
 
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/7_eco_cells.odb
 source $platform/setRC.tcl
 
 # PARASITICS
-# final.tcl wrote its SPEF after the database. No wire changes here, so it
-# stays true of the layout.
-read_spef -corner slow $flow_dir/6_final.spef
-read_spef -corner fast $flow_dir/6_final.spef
+# The cell round extracted its layout after writing it. No wire changes
+# here, so its SPEF stays true of the layout.
+read_spef -corner slow $flow_dir/7_eco_cells.spef
+read_spef -corner fast $flow_dir/7_eco_cells.spef
 
 # TIMING SETUP
 set ::clock_tree_built 1
@@ -47,13 +47,13 @@ foreach inst [$block getInsts] {
 }
 
 # THRESHOLD SWAPS
-# A rerouted ECO did not converge on this block (runs/eco-1.rst), so the
-# ECO only swaps cells for another flavour of the same footprint. Every pin
-# stays where it is, and the routing, fill and parasitics stand. The global
-# router's incremental mode is opened, because the resizer crashes in its
-# callback otherwise. That callback destroys the wires of every net on a
-# swapped cell, so the wires are detached from their nets for the swaps and
-# attached again after them.
+# New cells and their wires come from the cell round before this one, so
+# this round only swaps cells for another flavour of the same footprint.
+# Every pin stays where it is, and the routing, fill and parasitics stand.
+# The global router's incremental mode is opened, because the resizer
+# crashes in its callback otherwise. That callback destroys the wires of
+# every net on a swapped cell, so the wires are detached from their nets for
+# the swaps and attached again after them.
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set held {}
 foreach net [$block getNets] {
@@ -113,7 +113,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_db $flow_dir/7_eco.odb
 write_def $flow_dir/7_eco.def
 write_verilog -remove_cells $physical_only $flow_dir/7_eco.v
-file copy -force $flow_dir/6_final.spef $flow_dir/7_eco.spef
+file copy -force $flow_dir/7_eco_cells.spef $flow_dir/7_eco.spef
 
 # TIMING AFTER THE ECO
 report_worst_slack -max
