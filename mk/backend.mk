@@ -13,7 +13,7 @@ grt: $(STAGES)/5_grt.odb ## global route with repair on its parasitics
 route: $(STAGES)/5_route.odb ## detailed route
 final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
 gds: $(STAGES)/6_final.gds ## GDS of the final layout
-eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds $(STAGES)/7_eco.png ## hold and setup repair with new cells on the routed database, its route, then threshold swaps
+eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds $(STAGES)/7_eco.png ## a round that adds cells on the routed database for the modes in ECO_CELL_MODES, then threshold swaps
 # The report reads whatever database CLOCK_DB names and never rebuilds it,
 # so that a look at a finished layout cannot restart the flow.
 clock-report: ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)

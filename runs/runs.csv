@@ -23,3 +23,6 @@ eco-2,2026-12-21,4a986fa,eco,4.4,0.0,3.2,,0,13758,"build-1; 3 cells swapped to a
 signoff-build1,2026-12-21,4a986fa,signoff,4.4,0.0,-4.1,0,0,13758,"build-1, make signoff: 25 checks pass; slack fails on S-mode hold (-4.1 ps), electrical on the scan_out port buffers; record has no row yet; own checks 8 of 8"
 signoff-build2,2026-12-21,2cd91cd,signoff,3.0,0.0,-2.0,0,0,13787,"build-2, one make signoff from a clean checkout: 26 checks pass; slack fails on S-mode hold at FF (-2.0 ps, 7 endpoints behind a tied clock gate); record had no csv in that checkout; own checks 8 of 8"
 views-1,2026-12-21,1a1349c,views,42.4,,12.1,,,,"build-2 layout (2cd91cd); LEF and Liberty at SS, TT and FF read back; worst port setup through the SS model (F1) and worst port hold through the FF model (F2); inputs 12 to 34 ps and hold 4 to 73 ps more optimistic than sign-off, since the models carry no derate and one delay an arc"
+eco-2a,2026-12-21,7912a8c,eco,,,,,,,"cell round on build-2's final layout: F1 setup repair with the default moves stopped on RSZ-0074 (rebuffering from global routes); setup now by swaps and sizing only"
+eco-2b,2026-12-21,7912a8c,eco,6.6,0.0,5.0,,173,,"cell round on build-2's final layout: 1 Vt and 1 pin swap in F1, 60 hold buffers in S (-2.0 to +5.0 ps at FF before routing, estimate); 125 nets rerouted, 223 then 173 violations, then DRT-1231 on an untouched pin; stopped with an error after 62 min"
+eco-2c,2026-12-21,7912a8c,eco,6.6,0.0,5.0,,176,,"as eco-2b with the nets of cells beside the new ones rerouted too (404 nets): 779, 176, 159 violations, then DRT-1231 on the same pin; stopped with an error after 58 min; cell round left off by default"
