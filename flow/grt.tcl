@@ -48,10 +48,18 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
+
+# SECOND ELECTRICAL REPAIR
+# The timing repair's unbuffer move can take out the repeaters that the first
+# repair put on a long net. In build-3 it removed them from three scan_out
+# port nets, whose drivers stand at their chain's last flop, far from the
+# south edge, and their slew then broke the limit at sign-off.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators
 
 # REPORTS
 estimate_parasitics -global_routing
