@@ -128,6 +128,16 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
 
+# HAND-OFF VIEWS
+# make views writes them from the signed-off layout before the sign-off run.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 # FAULTS
 [[fault]]
 name = "mux_no_interlock"
