@@ -25,6 +25,10 @@ export HOLD_MARGIN_PS ?= 10
 export TEST_HOLD_MARGIN_PS ?= 20
 
 # GLOBAL ROUTE
+# scan_out port drivers near the slew limit are sized up to this cell.
+export MAX_SLEW_PS ?= 320
+export PORT_SLEW_MARGIN_PCT ?= 10
+export PORT_DRIVER ?= BUFx6f_ASAP7_75t_R
 # Ten rounds of rip-up cleared the overflow as well as the default fifty, in
 # a seventh of the time.
 export ROUTING_ADJUSTMENT ?= 0.25

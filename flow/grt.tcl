@@ -48,17 +48,42 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
-
-# SECOND ELECTRICAL REPAIR
-# The timing repair's unbuffer move can take out the repeaters that the first
-# repair put on a long net. In build-3 it removed them from three scan_out
-# port nets, whose drivers stand at their chain's last flop, far from the
-# south edge, and their slew then broke the limit at sign-off.
-repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# PORT DRIVERS
+# A scan_out buffer stands at its chain's last flop, which can be far from
+# its port on the south edge, and the port's budget makes the net setup
+# critical in F1. The timing repair's unbuffer move then takes the repeaters
+# off the net (three in build-3) and leaves its slew over the limit, and a
+# second repair_design, which buffers, would cost the setup back. A port
+# driver whose slew is within PORT_SLEW_MARGIN_PCT of the kit's limit
+# (MAX_SLEW_PS, the cells' max_transition) is sized up instead, which helps
+# both.
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set sized 0
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set inst [$driver getInst]
+  set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+  set slew [get_property $pin slew_max]
+  if {$slew > (1.0 - $::env(PORT_SLEW_MARGIN_PCT) / 100.0) * $::env(MAX_SLEW_PS)} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(PORT_DRIVER)]
+    puts [format "grt: %s sized up to %s, slew %.1f ps" [$inst getName] $::env(PORT_DRIVER) $slew]
+    incr sized
+  }
+}
+if {$sized} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+}
 check_placement -verbose
+estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 
 # REPORTS
