@@ -183,35 +183,124 @@ foreach net [$block getNets] {
     }
   }
 }
-# Nets of the cells beside a new or moved one lose their wires too: their
-# pins' access points can be blocked by the new neighbour, which left the
-# router with spacing violations on M1 and M2 that its passes kept, and
-# with a pin without an access point (DRT-1231).
-set moved {}
+# WIRES BESIDE THE NEW AND MOVED CELLS
+# Nets that no edit touched can have wires on a new cell's site, where a
+# filler stood, or against its pins and those of the rows above and below.
+# Every net with a shape on M1 to M3 within 0.2 um of a new or moved cell,
+# or in the rows next to it, is routed again around the new pins. Leaf nets
+# of the clock trees are among them, and are counted apart because their
+# new wires change the trees' delays a little.
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {$micron / 5}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin [expr {5 * $micron}]
+set grid {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells $name] || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $cells $name]} {
-    lappend moved [$inst getBBox]
+  if {[dict exists $cells $name] && [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq [dict get $cells $name]} {
+    continue
   }
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set neighbours 0
-foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  foreach other $moved {
-    if {[$box xMax] >= [$other xMin] - $reach && [$box xMin] <= [$other xMax] + $reach
-        && [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-          dict set changed [$net getName] $net
-          incr neighbours
-        }
-      }
-      break
+  set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_height}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_height}] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set column [expr {[lindex $window 0] / $bin}]} {$column <= [lindex $window 2] / $bin} {incr column} {
+    for {set row [expr {[lindex $window 1] / $bin}]} {$row <= [lindex $window 3] / $bin} {incr row} {
+      dict lappend grid $column,$row $window
     }
   }
 }
+
+# 0 when the shape is clear of every window, 1 when it is near a cell and 2
+# when it lies on the cell itself
+proc shape_near {grid bin x0 y0 x1 y1} {
+  set near 0
+  for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+    for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+      if {![dict exists $grid $column,$row]} continue
+      foreach window [dict get $grid $column,$row] {
+        lassign $window wx0 wy0 wx1 wy1 cx0 cy0 cx1 cy1
+        if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} continue
+        if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+          return 2
+        }
+        set near 1
+      }
+    }
+  }
+  return $near
+}
+
+set tech [ord::get_db_tech]
+set metals {}
+set cuts {}
+foreach index {1 2 3} {
+  dict set metals [$tech findLayer M$index] M$index
+  dict set cuts [$tech findLayer M$index] V$index
+}
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set beside 0
+set clock_beside 0
+set on_site {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  set found 0
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+        set names $cuts
+      } else {
+        set layer [$shape getTechLayer]
+        set names $metals
+      }
+      if {![dict exists $names $layer]} continue
+      set near [shape_near $grid $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$near == 2} {
+        dict incr on_site [dict get $names $layer]
+      }
+      set found [expr {max($found, $near)}]
+    }
+  }
+  if {!$found} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_beside
+  }
+  dict set changed [$net getName] $net
+  incr beside
+}
+
+# Pins within reach whose wires stay outside it are caught by their own
+# shapes.
+set by_pin 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![shape_near $grid $bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    set box [$iterm getBBox]
+    if {[shape_near $grid $bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clock_beside
+      }
+      dict set changed [$net getName] $net
+      incr by_pin
+    }
+  }
+}
+incr beside $by_pin
+puts "eco_cells: $mode $beside untouched nets ($clock_beside of the clock, $by_pin by their pins alone) have wires or pins on M1 to M3 beside the new and moved cells; wire shapes on the cells' own sites by layer: $on_site"
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -219,7 +308,16 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
-puts "eco_cells: $mode added [llength $added] cells ($mended delay cells on leftover endpoints), resized [llength $resized], [dict size $changed] nets to route ($neighbours beside them)"
+set unguided 0
+dict for {name net} $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "$unguided nets to route have no route guides"
+}
+puts "eco_cells: $mode added [llength $added] cells ($mended delay cells on leftover endpoints), resized [llength $resized], [dict size $changed] nets to route ($beside beside them)"
 
 # REPORTS
 report_worst_slack -max

@@ -62,16 +62,17 @@ proc nets_named_in {block text} {
 # The wires of the nets that it names are then destroyed and it runs again,
 # a bounded number of times.
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
-set drc_report $flow_dir/7_eco_cells_drc.rpt
 set tries $::env(ECO_ROUTE_TRIES)
 puts "eco_cells: [llength [unrouted_nets $block]] nets to route"
 for {set try 1} {1} {incr try} {
   set start [clock seconds]
-  file delete -force $drc_report
+  # Each try keeps its own reports, one a pass and one at its end.
+  set drc_report $flow_dir/7_eco_cells_drc_$try.rpt
+  file delete -force $drc_report {*}[glob -nocomplain $flow_dir/7_eco_cells_drc_$try.rpt-*]
   # The error that the router throws carries only its number, so its
   # messages are copied to a string to find the names.
   utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} message]
+  set failed [catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
     set lines [lsearch -all -inline -regexp [split $output \n] "$message|access point"]
