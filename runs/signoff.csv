@@ -3,17 +3,17 @@ awg,bench_latency_cycles,18
 awg,bench_samples_per_cycle,4
 awg,bench_sustained_end_ns,13817.4
 awg,bench_sustained_start_ns,5026.2
-awg,cell_area_um2,7732.93
+awg,cell_area_um2,7822.45
 awg,core_area_um2,24056.2
 awg,die_area_um2,24744.7
-awg,excepted_endpoints,1886
+awg,excepted_endpoints,1882
 awg,exceptions,48
-awg,hold_slack_ns,-0.004101
+awg,hold_slack_ns,0.004366
 awg,latency_spread_cycles,0
 awg,max_delays_ns,12.9061
 awg,period_ns,0.888889
-awg,power_mw,86.076
-awg,setup_slack_ns,0.004433
-awg,synth_cells,52451
-awg,timed_endpoints,36622
-awg,wire_length_um,287391
+awg,power_mw,86.1557
+awg,setup_slack_ns,0.006826
+awg,synth_cells,52189
+awg,timed_endpoints,36616
+awg,wire_length_um,286591
