@@ -26,3 +26,10 @@ views-1,2026-12-21,1a1349c,views,42.4,,12.1,,,,"build-2 layout (2cd91cd); LEF an
 eco-2a,2026-12-21,7912a8c,eco,,,,,,,"cell round on build-2's final layout: F1 setup repair with the default moves stopped on RSZ-0074 (rebuffering from global routes); setup now by swaps and sizing only"
 eco-2b,2026-12-21,7912a8c,eco,6.6,0.0,5.0,,173,,"cell round on build-2's final layout: 1 Vt and 1 pin swap in F1, 60 hold buffers in S (-2.0 to +5.0 ps at FF before routing, estimate); 125 nets rerouted, 223 then 173 violations, then DRT-1231 on an untouched pin; stopped with an error after 62 min"
 eco-2c,2026-12-21,7912a8c,eco,6.6,0.0,5.0,,176,,"as eco-2b with the nets of cells beside the new ones rerouted too (404 nets): 779, 176, 159 violations, then DRT-1231 on the same pin; stopped with an error after 58 min; cell round left off by default"
+place-6,2026-12-21,a5d42b5,place,-9.4,-93.4,,,,,"build-3; same synthesis settings as build-1 and build-2; worst the coefficient-set select into the equalizer, no rebuffer chain"
+cts-4,2026-12-21,a5d42b5,cts,0.8,0.0,9.8,,,,"build-3; 777 scan flops to LVT by slack; the S session timed 5735 of 5735 registers (s_flow.sdc) and added 1789 hold buffers"
+grt-4,2026-12-21,a5d42b5,grt,-4.0,-4.2,10.9,0,,,"build-3; 2 failing endpoints (interpolator sum, lane 0 square); 3 scan_out port nets at 334 ps slew after the timing repair removed their repeaters"
+route-4,2026-12-21,a5d42b5,route,,,,0,0,,"build-3; 67 min at 8 threads on a shared machine, 0 violations after 8 passes"
+final-4,2026-12-21,a5d42b5,final,2.6,0.0,29.8,,0,,"build-3; F1 at SS with extracted RC"
+eco-4,2026-12-21,a5d42b5,eco,6.8,0.0,4.7,,0,,"build-3; 1 threshold swap"
+signoff-build3,2026-12-21,a5d42b5,signoff,6.8,0.0,4.4,0,0,7822.4,"build-3, one make signoff from a clean checkout: 25 checks pass; slack passes everywhere (S hold +9.7 at FF) but its pending row must go; electrical fails on scan_out_buffer_11 slew 344 ps; record on excepted endpoints (1882 against 1886); own checks 8 of 8; rerun with --record at 51a2bd0 wrote runs/signoff.csv"
