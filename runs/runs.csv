@@ -32,4 +32,4 @@ grt-4,2026-12-21,a5d42b5,grt,-4.0,-4.2,10.9,0,,,"build-3; 2 failing endpoints (i
 route-4,2026-12-21,a5d42b5,route,,,,0,0,,"build-3; 67 min at 8 threads on a shared machine, 0 violations after 8 passes"
 final-4,2026-12-21,a5d42b5,final,2.6,0.0,29.8,,0,,"build-3; F1 at SS with extracted RC"
 eco-4,2026-12-21,a5d42b5,eco,6.8,0.0,4.7,,0,,"build-3; 1 threshold swap"
-signoff-build3,2026-12-21,a5d42b5,signoff,6.8,0.0,4.4,0,0,7822.4,"build-3, one make signoff from a clean checkout: 25 checks pass; slack passes everywhere (S hold +9.7 at FF) but its pending row must go; electrical fails on scan_out_buffer_11 slew 344 ps; record on excepted endpoints (1882 against 1886); own checks 8 of 8; rerun with --record at 51a2bd0 wrote runs/signoff.csv"
+signoff-build3,2026-12-21,a5d42b5,signoff,6.8,0.0,4.4,0,0,13791,"build-3, one make signoff from a clean checkout: 25 checks pass; slack passes everywhere (S hold +9.7 at FF) but its pending row must go; electrical fails on scan_out_buffer_11 slew 344 ps; record on excepted endpoints (1882 against 1886); own checks 8 of 8; rerun with --record at 51a2bd0 wrote runs/signoff.csv"
