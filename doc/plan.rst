@@ -489,6 +489,13 @@ which are crossings in F1 and F2, become single-clock paths with hold checks. Th
 pins keep their hold checks while ``scan_en`` is 1. The flow therefore repairs hold in S after the
 clock tree, besides F1, with a wider margin because the ECO adds no cells.
 
+The flow times S from its own file, ``constraints/s_flow.sdc``, which sources ``s.sdc`` and then
+holds the scan flops' SE pins at 1 in place of the ``scan_en`` port. With ``scan_en`` itself held,
+the clock gates' test enable would be constant, and OpenSTA passes no rising edge through an ICG
+whose enable is held at 1, so the 940 registers behind the gates would go untimed in the flow
+while sign-off, which reads ``s.sdc``, times them. Each stage that times a mode stops on a register
+left without a requirement (runs/scan-hold-1.rst).
+
 Resets
 ======
 
