@@ -493,7 +493,7 @@ The flow times S from its own file, ``constraints/s_flow.sdc``, which sources ``
 holds the scan flops' SE pins at 1 in place of the ``scan_en`` port. With ``scan_en`` itself held,
 the clock gates' test enable would be constant, and OpenSTA passes no rising edge through an ICG
 whose enable is held at 1, so the 940 registers behind the gates would go untimed in the flow
-while sign-off, which reads ``s.sdc``, times them. Each stage that times a mode stops on a register
+while sign-off, which reads ``s.sdc``, times them. The tree stage stops, in F1 and in S, on a register
 left without a requirement (runs/scan-hold-1.rst).
 
 Resets
