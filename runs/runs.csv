@@ -33,3 +33,11 @@ route-4,2026-12-21,a5d42b5,route,,,,0,0,,"build-3; 67 min at 8 threads on a shar
 final-4,2026-12-21,a5d42b5,final,2.6,0.0,29.8,,0,,"build-3; F1 at SS with extracted RC"
 eco-4,2026-12-21,a5d42b5,eco,6.8,0.0,4.7,,0,,"build-3; 1 threshold swap"
 signoff-build3,2026-12-21,a5d42b5,signoff,6.8,0.0,4.4,0,0,13791,"build-3, one make signoff from a clean checkout: 25 checks pass; slack passes everywhere (S hold +9.7 at FF) but its pending row must go; electrical fails on scan_out_buffer_11 slew 344 ps; record on excepted endpoints (1882 against 1886); own checks 8 of 8; rerun with --record at 51a2bd0 wrote runs/signoff.csv"
+eco-3d,2026-12-21,51a2bd0,eco,,,,,,,"cell round on build-2's final layout with every net within 0.2 um of a new cell rerouted (436 beside the 60 S-mode hold buffers); the route session was stopped before it ended and its outputs were lost with the machine; no figure"
+place-7,2026-12-21,ea98a10,place,-9.4,,,,,,"build-4; same flow as build-3 up to the tree"
+cts-5,2026-12-21,ea98a10,cts,0.8,0.0,,,,,"build-4; LVT flops by slack, S session on s_flow.sdc"
+grt-5,2026-12-21,00feeb1,grt,-4.0,,,0,,,"build-4; rebuilt from this stage with the scan_out port drivers sized up"
+route-5,2026-12-21,00feeb1,route,,,,0,0,,"build-4"
+final-5,2026-12-21,00feeb1,final,1.8,,,,0,,"build-4; F1 at SS with extracted RC"
+eco-5,2026-12-21,9f73d6a,eco,7.6,0.0,4.2,,0,,"build-4; threshold swaps only"
+signoff-build4,2026-12-21,9f73d6a,signoff,7.6,0.0,4.2,0,0,,"build-4: SIGNOFF PASS, 30 checks pass (lock, frozen, antenna, levels not applicable in the clone); record passes against build-3's row; own checks 8 of 8; views read back; its databases and reports were lost with the machine before the release run ended"
