@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before any design work by engineers who had no part in it and worked only
 from the requirements and the plan. Each row below is a fault they showed with a concrete case,
-the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 21 are
-cases found later, which had the same treatment and are built into the specification.
+the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 29 are
+cases found later, in the design and its builds, which had the same treatment and are built into
+the specification.
 
 Testbench runs are those of ``make bench``, which all pass on the RTL as built, and the clock mux
 bench is ``make mux-bench``. Rows 11 to 16 name the script or constraint that builds the fix and
@@ -259,3 +260,53 @@ is made.
      - ahb_reset. The mutant check catches 30 of 30 and 20 of 20 control mutants with seed 2 and
        29 of 30 and 20 of 20 with seed 1, whose survivor is the lane 2 parabola mutant listed
        with the testbench's known weaknesses (it changes no sample for any of the 65,536 phases)
+   * - 25
+     - CI took 27 minutes on a busy machine against a target of about 20, because its eight steps
+       ran one after another although the function checks and the placement flow share no files.
+     - minor
+     - ``make ci`` runs two lanes side by side (tables, model, cases, mux bench and the function
+       checks in one, the flow through global placement, the early run and the floorplan check in
+       the other), each sign-off run with its own output folder. A step that never reports counts
+       as failed.
+     - ``make ci`` with one step that does not exist reports ``ci: 1 passed, 1 failed``. A full
+       ``.ci/run`` at 6dc6b17 with an empty HOME took 23 min 21 s (8 of 8 steps passed) beside an
+       eight-thread build, with the flow lane the longer of the two (global placement 12 min). It
+       has not been timed on an idle machine.
+   * - 26
+     - The flow's scan-mode session gave no clock edge to the 940 registers behind clock gates,
+       because OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so its
+       hold repair never saw the paths that sign-off failed in build-2 (hold in S at FF, -2.0 ps).
+     - serious
+     - The flow reads its own scan-mode constraints (``constraints/s_flow.sdc``), which hold the
+       scan flops' SE pins at 1 in place of ``scan_en``, and the tree stage stops, in F1 and in S,
+       on a register left without a requirement. F1 and F2 have no such registers.
+     - runs/scan-hold-1.rst: 940 registers untimed with ``s.sdc``, 0 with ``s_flow.sdc``. build-3
+       passes hold in S at SS, TT and FF.
+   * - 27
+     - F1 setup at SS met by 3.0 ps only after the ECO in build-2. The accumulator's loop, the
+       lanes' parabola stage and the interpolator's sums lost about 50 ps to skew between leaf
+       clusters of one unit, with RVT flops at both ends.
+     - moderate
+     - The tree stage swaps every scan flop on a path with less than 30 ps of setup slack for its
+       LVT twin (777 flops in build-3, the converter outputs among them), as the plan's stage
+       budget asks.
+     - runs/margin-1.rst: global route -14.8 ps with 31 failing endpoints in build-2, -4.0 ps with
+       2 in build-3. The skew inside one unit remains and is not built out.
+   * - 28
+     - In build-3 three scan_out port nets broke the 320 ps slew limit at sign-off (344 ps). Their
+       drivers stand at the chain's last flop, far from the south edge, and the global-route
+       stage's timing repair had taken the first repair's repeaters off them.
+     - moderate
+     - The global-route stage sizes up each scan_out port driver within 10% of the limit (BUFx6f)
+       after its timing repair.
+     - build-3's database: four drivers sized, slew 82 to 105 ps. The closing build's electrical
+       check.
+   * - 29
+     - An ECO that adds cells to the routed layout does not route clean. Three tries
+       (runs/eco-1.rst, runs/eco-2.rst) left metal spacing violations on M1 and M2 that later
+       router passes did not clear, and a fourth with a wider reroute (runs/eco-3.rst) gave no
+       result, so a hold miss found after routing cannot yet be repaired there.
+     - moderate
+     - The cell round is a scripted stage, off by default. Hold in every mode is repaired before
+       routing, where the flow now sees every register, and the ECO swaps thresholds only.
+     - Not covered. The open item is listed in the README.
