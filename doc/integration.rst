@@ -9,8 +9,9 @@ each has its own stream port and converter lanes. The block runs in F1 (core on 
 what the chip must provide around each copy. Ports, registers and port timing are defined in the
 Ratnapura-AWG interface specification.
 
-Figures below name the run that made them. build-2 is one ``make signoff`` from a clean checkout
-of 2cd91cd, and build-1 the same at 4a986fa. Their records are in runs/. Timing through the
+Figures below name the run that made them. build-5 is the release build, one ``make signoff``
+from a clean checkout of 6dc6b17 (runs/release-1.0.rst), and build-2 the same at 2cd91cd. Their
+records are in runs/. Timing through the
 SRAMs rests on their typical-only views, and power and IR drop on the SRAM power of the limits,
 so those figures are estimates.
 
@@ -65,8 +66,8 @@ clk_a and clk_b, so in each mode the chip's constraints cut the paths of the cor
 stopped. The models carry none of the block's derates and only the late delay of each arc, so we
 use them for setup and time hold at the block's ports flat, from the netlist and SPEF. S has no
 model and is timed flat too. The kit has one set of extraction rules, so the one SPEF serves every
-corner. runs/views-1.rst compares the port slacks through the models with the block's own
-sign-off figures.
+corner. runs/views-2.rst compares the port slacks through the release build's models with its
+own sign-off figures, and runs/views-1.rst does the same for build-2.
 
 The mode constraints call ``at_mean_arrival`` from the sign-off tool's SDC helpers
 (/opt/signoff/sdc.tcl). It refers a port budget to the clock pin of the register whose arrival is
@@ -113,7 +114,7 @@ edges.
      - test_mode, scan_en, then scan_in[k] and scan_out[k] in pairs, k = 0 to 15
      - 34
 
-The die is 192.13 x 128.79 um (build-2).
+The die is 192.13 x 128.79 um (build-5).
 
 Clocks
 ======
@@ -157,8 +158,8 @@ Both PLLs should run whenever the block is used, although the block survives a d
 `Reset order`_).
 
 The core tree has at most 350 ps of insertion delay from either clock pin and at most 80 ps of
-skew. The own clock check on build-2 measured 267.8 ps (F1) and 266.1 ps (F2) of insertion at SS
-and 55.6 ps of skew. Both copies must run in the same mode, so that their outputs share one
+skew. The own clock check on build-5 measured 266.0 ps (F1) and 264.0 ps (F2) of insertion at SS
+and 46.6 ps of skew. Both copies must run in the same mode, so that their outputs share one
 period.
 
 Converter clock
@@ -191,9 +192,10 @@ add it again. ``dac_clk`` has no latency, and the delays are stated against the 
 
 Any error in the 200 ps comes out of the port slack. A converter clock that arrives early costs
 setup on ``dac_data`` and hold on ``dac_sync``, and one that arrives late costs hold on
-``dac_data`` and setup on ``dac_sync``. In build-2's sign-off the worst ``dac_data`` setup slack
-at SS is +25.9 ps in F1 and +68.7 ps in F2, and the worst hold slack at FF is +9.0 ps in F1 and
-+7.6 ps in F2, so the offset must be held to within about -25 ps and +7 ps.
+``dac_data`` and setup on ``dac_sync``. In build-5's sign-off the worst converter output setup
+slack at SS is +34.1 ps in F1 and +77.2 ps in F2, and the worst hold slack at FF is +5.7 ps in F1
+and +4.2 ps in F2, so the offset must be held to within about -34 ps and +4 ps. The output flops
+are LVT, which traded about 3 ps of that hold for 7 ps of setup (runs/margin-1.rst).
 
 Resets
 ======
@@ -266,7 +268,7 @@ The two copies are aligned by ``dac_sync`` alone.
   and both must register it on the same core edge. Where both channels share one converter
   clock, the skew between the two copies' clock pins comes out of the same port slack.
 * An armed copy starts at the first registered pulse S, and ``dac_valid`` rises at S + 20. Every
-  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-2), so the
+  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-5), so the
   copies stay aligned in either mode.
 * To hop both channels on one cycle, firmware sets ``CTRL.SYNC_APPLY`` in both copies, writes
   the staged settings, writes APPLY in both, and reads ``STATUS.APPLY_PENDING`` as 1 in both
@@ -308,17 +310,17 @@ the supply, with M5 straps across the SRAMs' M4 pins.
    :header-rows: 1
    :widths: 50 20 30
 
-   * - Figure (build-2 sign-off, F1 at SS)
+   * - Figure (build-5 sign-off, F1 at SS)
      - Value
      - Limit
    * - power on the workload run
-     - 86.1 mW
+     - 86.2 mW
      -
    * - of which the nine SRAMs, as the command counts them
      - 64.5 mW
      -
    * - of which leakage
-     - 1.9 mW
+     - 1.8 mW
      -
    * - static IR drop on VSS, from the M7 pins down
      - 1.94% (12.2 mV)
@@ -341,9 +343,11 @@ Scan
 ====
 
 The block has full scan on 16 chains, stitched by the flow after placement. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Lengths are from the stitch, which gave the same chains in
-build-1 and build-2 (5,702 scan flops). The polarity is the one the scan shift simulation traced
-on build-2's final netlist. An inverting chain returns the complement of what was shifted in.
+``scan_in[k]`` to ``scan_out[k]``. Lengths are from build-5's stitch (5,701 scan flops, one fewer
+than build-2 on the AHB chain since the register file lost ``late_refused``). The polarity is the
+one the scan shift simulation traced on build-5's final netlist, where every chain shifted
+correctly. An inverting chain returns the complement of what was shifted in. The AHB chain
+became inverting when it lost that flop.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +371,8 @@ on build-2's final netlist. An inverting chain returns the complement of what wa
      - true
    * - 15
      - AHB
-     - 328
-     - true
+     - 327
+     - inverting
 
 The 34 flops of the clock mux and the reset synchronizers are not on a chain.
 
@@ -385,9 +389,8 @@ Shift works as follows.
 * A load takes 360 scan_clk cycles, 1.8 us at 200 MHz.
 
 The S constraints hold ``scan_en`` at 1, so the capture cycle has no mode of its own in the
-hand-off. In build-2 hold in S misses by 2.0 ps at FF on seven paths from the register file's
-staged settings into the core's pending set. They end on the D pins of scan flops, which take no
-part in a shift, so they bear on the capture cycle only.
+hand-off. Hold in S passes at every corner in build-5 (+9.2 ps at FF), the data pins of the scan
+flops included, although those take no part in a shift.
 
 In F1 and F2 the chip must hold ``test_mode`` and ``scan_en`` at 0.
 
@@ -400,7 +403,7 @@ scan_clk, so the constraints leave those exceptions out and the paths are timed 
 paths. The crossings inside the block are bounded by a max delay and never cut, and chip-level
 timing must keep them.
 
-Sign-off's exceptions check passed in build-2. Each of the 48 exceptions it counts has a written
+Sign-off's exceptions check passed in build-5. Each of the 48 exceptions it counts has a written
 reason and matches real paths, and none is a blanket.
 
 Mode settings
@@ -439,7 +442,7 @@ Mode settings
    * - ``scan_en`` at 1
      - S
      - Every scan flop shifts from its SI input.
-     - Scan shift simulation on the final netlist (own checks, build-2).
+     - Scan shift simulation on the final netlist (own checks, build-5).
 
 Reset ports
 -----------
@@ -473,7 +476,7 @@ Domain crossings
 ----------------
 
 Each row is one ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the
-same paths. The bound is met in build-2's sign-off, in F1 and F2 at every corner. The crossings
+same paths. The bound is met in build-5's sign-off, in F1 and F2 at every corner. The crossings
 check verifies the structure of each scheme. It does not verify Gray coding or that held data
 stays still, so those rest on the RTL and the testbench.
 
@@ -582,7 +585,7 @@ items that are not SDC exceptions.
    * - scan ports inserted at layout, compared with ``scan_en`` at 0
      - The flow swaps the functional flops for scan flops and stitches the chains after
        placement, so the RTL has no chains.
-     - Equivalence and RTL checks in build-2. Scan shift simulation.
+     - Equivalence and RTL checks in build-5. Scan shift simulation.
    * - ``htrans[0]`` is never read
      - ``htrans[1]`` alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY.
      - Structure check. The AHB-Lite coding of ``htrans``.

@@ -41,3 +41,11 @@ route-5,2026-12-21,00feeb1,route,,,,0,0,,"build-4"
 final-5,2026-12-21,00feeb1,final,1.8,,,,0,,"build-4; F1 at SS with extracted RC"
 eco-5,2026-12-21,9f73d6a,eco,7.6,0.0,4.2,,0,,"build-4; threshold swaps only"
 signoff-build4,2026-12-21,9f73d6a,signoff,7.6,0.0,4.2,0,0,,"build-4: SIGNOFF PASS, 30 checks pass (lock, frozen, antenna, levels not applicable in the clone); record passes against build-3's row; own checks 8 of 8; views read back; its databases and reports were lost with the machine before the release run ended"
+place-8,2026-12-21,6dc6b17,place,-9.4,-93.4,,,,,"build-5, the release build; fresh clone beside the lock"
+cts-6,2026-12-21,6dc6b17,cts,0.8,0.0,9.8,,,,"build-5; 777 scan flops to LVT, 1789 hold buffers in S"
+grt-6,2026-12-21,6dc6b17,grt,-4.0,-4.2,10.9,0,,,"build-5; 4 scan_out port drivers sized up to BUFx6f"
+route-6,2026-12-21,6dc6b17,route,,,,0,0,,"build-5; 75 min at 8 threads"
+final-6,2026-12-21,6dc6b17,final,1.8,0.0,30.9,,0,,"build-5; F1 at SS with extracted RC, hold at SS"
+eco-6,2026-12-21,6dc6b17,eco,7.6,0.0,4.3,,0,,"build-5; 1 threshold swap; cell round copied through"
+signoff-build5,2026-12-21,6dc6b17,signoff,7.6,0.0,4.2,0,0,13792,"build-5, one make signoff from a clean checkout: SIGNOFF PASS, 31 checks (lock included); record passes against build-3's row; own checks 8 of 8; views read back"
+release-1.0,2026-12-21,6dc6b17,release,7.6,0.0,4.2,0,0,13792,"signoff run --release on build-5: SIGNOFF PASS, 31 checks, faults 4 of 4 with the release-only fault; 38 min at 8 jobs"

@@ -9,7 +9,7 @@ cycle to the converter port: 4.5 GS/s at 1.125 GHz (F1) and 3.93216 GS/s at 983.
 Registers are on AHB-Lite. The block is flat, in ASAP7, with full scan (16 chains) and a third mode
 for scan shift (S).
 
-![Routed design after the ECO, build-2](runs/build-2.png)
+![Routed layout of the release build, build-5](runs/build-5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is
@@ -19,64 +19,76 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. `make signoff` has built it from a clean checkout to GDS, with
-the ECO, and run the sign-off command and the project's own checks on it, twice: build-1 at
-4a986fa (runs/build-1.rst, runs/signoff-build1.rst) and build-2 at 2cd91cd (runs/build-2.rst),
-whose flow inputs are those of the current commit. In build-2 the command passes 26 checks and
-fails two. Hold in scan mode misses by 2.0 ps at FF on seven endpoints, and the record check
-had no runs/signoff.csv in that checkout (build-1's second run wrote it since). The own checks
-pass, 8 of 8. The open item is listed in signoff/pending.
+The block is **signed off**. build-5 (runs/release-1.0.rst) built it from a clean checkout of
+6dc6b17 to GDS with one `make signoff THREADS=8`, and the sign-off command gave SIGNOFF PASS
+(31 checks pass; frozen, antenna and levels have nothing to judge) with the project's own checks
+passing, 8 of 8, and the hand-off views read back. `signoff run --release` on the same layout is
+recorded in runs/release-1.0.rst, and runs/signoff.csv holds this build's figures. signoff/pending
+is empty. Release 1.0 is tagged `v1.0`; the commits after 6dc6b17 up to the tag change records
+and documents only.
 
-The RTL is frozen (runs/rtl-freeze.rst). Figures are from the runs named, on the commits given.
-All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
-limits, so they are estimates.
+The RTL is frozen (runs/rtl-freeze.rst), with one change after freeze from a reading of the frozen
+design (doc/design_review.rst, row 22). All timing rests on the typical-only SRAM views, and power
+and IR drop on the SRAM power in the limits, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | build-2, 2cd91cd |
-| Sustained rate | 4 samples a cycle | 4.0 | build-2, 2cd91cd |
-| core_clk phases at a mux switch | at least 444 ps | 444.4 ps over 1,000 switches each way | own checks, build-2, 2cd91cd |
-| Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 98.9% and 98.5% | build-2, 2cd91cd |
-| Cells after synthesis | about 50,000 | 52,460 with `EQ_TAPS` = 3 | build-2, 2cd91cd |
-| Starting utilization, outline | 54%, 3:2 | 54.4%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um | build-2, 2cd91cd |
-| Setup, F1 / F2 / S at SS | no negative slack | +3.0 / +68.7 / +590.0 ps | build-2, 2cd91cd |
-| Hold, F1 and F2 at FF | no negative slack | +7.1 ps | build-2, 2cd91cd |
-| Hold, S at SS / TT / FF | no negative slack | +5.8 / +7.0 / -2.0 ps (open) | build-2, 2cd91cd |
-| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 267.8 / 266.1 ps | own clock check, build-2, 2cd91cd |
-| core_clk skew, every sink, F1 and F2 | at most 80 ps | 55.6 ps | own clock check, build-2, 2cd91cd |
-| Global route overflow, router violations | none | 0, 0 | build-2, 2cd91cd |
-| DRC, LVS, antennas | clean | DRC passes on the 52 of 260 windows that the command drew; LVS passes; the kit has no antenna rules | build-2, 2cd91cd |
-| SLVT share | at most 28% of cells | 8.49% | own checks, build-2, 2cd91cd |
-| IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | build-2, 2cd91cd |
-| Power, workload in F1 at SS | | 86.1 mW | build-2, 2cd91cd |
+| Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | build-5, 6dc6b17 |
+| Sustained rate | 4 samples a cycle | 4.0 | build-5, 6dc6b17 |
+| core_clk phases at a mux switch | at least 444 ps | 444.4 ps over 1,000 switches each way | own checks, build-5, 6dc6b17 |
+| Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 98.9% and 98.5% | build-5, 6dc6b17 |
+| Cells after synthesis | about 50,000 | 52,189 with `EQ_TAPS` = 3 | build-5, 6dc6b17 |
+| Starting utilization, outline | 54%, 3:2 | 54.3%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um (24,745 um2) | build-5, 6dc6b17 |
+| Setup, F1 / F2 / S at SS | no negative slack | +7.6 / +132.1 / +578.2 ps | build-5, 6dc6b17 |
+| Hold, F1 / F2 at FF | no negative slack | +4.3 / +4.2 ps | build-5, 6dc6b17 |
+| Hold, S at SS / TT / FF | no negative slack | +16.5 / +11.2 / +9.2 ps | build-5, 6dc6b17 |
+| Converter port, F1: output setup at SS / hold at FF | no negative slack | +34.1 / +5.7 ps | build-5, 6dc6b17 |
+| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 266.0 / 264.0 ps | own clock check, build-5, 6dc6b17 |
+| core_clk skew, every sink, F1 and F2 | at most 80 ps | 46.6 ps | own clock check, build-5, 6dc6b17 |
+| Slew and capacitance, every mode and corner | Liberty limits | worst 306.6 ps of 320, 17.1 fF of 23.0 | build-5, 6dc6b17 |
+| Global route overflow, router violations | none | 0, 0 | build-5, 6dc6b17 |
+| DRC, LVS, antennas | clean | DRC passes on the 52 of 260 windows that the command drew; LVS passes; the kit has no antenna rules | build-5, 6dc6b17 |
+| SLVT share | at most 28% of cells | 7.11% | own checks, build-5, 6dc6b17 |
+| IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV; 0.95% (VDD) | build-5, 6dc6b17 |
+| Power, workload in F1 at SS | | 86.2 mW | build-5, 6dc6b17 |
 
 Closed:
 
 - RTL of every unit at full size, the reference model, and the self-checking testbench (11 runs),
-  which passes on the RTL and on both netlists, with coverage of 98.9% of lines and 98.5% of
-  branches. The final netlist proves equal to the synthesized one, and to the RTL for 6,451 of
-  6,454 registers (the other three matched over 64 random runs of 20,000 cycles).
-- The clock mux bench: 1,000 switches each way, every phase of core_clk at least 444 ps.
-- Constraints for F1, F2 and S, with every exception's reason, and the crossings check.
+  which passes on the RTL and on both netlists. The final netlist proves equal to the synthesized
+  one, and to the RTL for all but three of 18,914 compare points, which matched over 20,000
+  random cycles.
+- The clock mux bench: 1,000 switches each way, every phase of core_clk at least 444 ps, and the
+  2 ns separation of the two resets (doc/integration.rst, Reset order).
+- Constraints for F1, F2 and S with every exception's reason (doc/integration.rst, Timing
+  exceptions), and the crossings check.
 - The flow from synthesis to GDS with scan chains, one clock tree through the mux for F1 and F2,
-  and a threshold-swap ECO; setup in every mode and hold in F1 and F2 at every corner; clock
-  insertion and skew; electrical rules, DRC, LVS, IR drop. Each of the flow's stops (illegal
-  macro, open supply, constraint that matches nothing, unconstrained endpoint) and each own check
-  has been seen to fail on a planted fault.
-- RTL freeze, with the die area of the 54% starting utilization and the 3:2 outline.
+  LVT flops on the paths that need them (runs/margin-1.rst), hold repair in S on every register
+  (runs/scan-hold-1.rst) and a threshold-swap ECO. Each of the flow's stops and each own check has
+  been seen to fail on a planted fault, and sign-off's faults check plants four faults special to
+  the block (clock mux interlock, lane carry, a cut scan link, a flop that never shifts).
+- Hand-off views: the LEF and the Liberty models at SS, TT and FF in views/, which sign-off holds
+  equal to the ones `make views` builds, read back by `make views-check` and failed on two
+  damaged views by `make views-faults` (runs/views-2.rst), and `make handoff`.
 
 Open:
 
-- Hold in S at FF (-2.0 ps on seven paths from the register file's staged settings into the
-  core's pending set). Those registers sit behind a clock gate whose test enable is tied in S,
-  so the flow's timer does not see them, and the ECO cannot add buffers.
-- The ECO cannot add cells: a rerouted ECO left spacing violations that the router did not clear
-  (runs/eco-1.rst), so the ECO swaps thresholds only.
-- Placement lost 20 ps against place-4 once synthesis kept every register apart; the final layout
-  meets F1 setup by 3.0 ps only after the ECO.
-- LVT flops on the longest stages and at the converter outputs are not built (every flop is RVT).
-- The hand-off views beyond the GDS, netlist, DEF, SPEF and SDC (LEF and Liberty of the block)
-  have no make target yet.
+- An ECO that adds cells does not route clean yet (runs/eco-1.rst to eco-4.rst). On the release
+  layout, 4 hold buffers in F1 and F2 left 178 router violations after two passes, mostly M1 and
+  M2 spacing between the supply rails and clock nets that no edit touched. The stage is scripted
+  and off by default, so a hold miss found after routing cannot be repaired there, and the ECO
+  swaps thresholds only. No target depends on it.
+- F1 setup at SS keeps +7.6 ps. The rest of its margin is lost to skew between leaf clusters
+  inside one unit (about 50 ps against the interpolator's sums and the lanes), which neither the
+  tree nor useful skew takes out yet (runs/margin-1.rst).
+- The Liberty models carry no derate and one delay an arc, so chip hold at the block's ports must
+  be timed flat. Sign-off's hold at FF is +4.2 ps at the converter outputs and +4.3 ps at the
+  stream inputs, which the models read 5 to 8 ps better (runs/views-2.rst).
+- The constraints of every mode call `at_mean_arrival` from the sign-off command's SDC helpers,
+  so a chip session that reads the hand-off SDC needs that file or a reference pin of its own
+  (doc/integration.rst).
+- CI took 23 min 21 s beside an eight-thread build (design review row 25). It has not been timed
+  on an idle machine.
 - Mutants: 29 of 30 caught. The survivor inverts one input bit of an adder row in lane 2's
   parabola (rtl/awg_carry_save.sv, line 58). It changes no sample for any of the 65,536 phases,
   but the command could not prove it equivalent. It is listed with the other weaknesses of the
@@ -96,9 +108,17 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
 | `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
-| `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the threshold-swap ECO |
-| `make signoff` | every stage from a clean checkout to the ECO's GDS, then `signoff run signoff/awg.toml` and the own checks; about two and a half hours at eight threads |
+| `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO (a cell round, off unless `ECO_CELL_MODES` names modes, then threshold swaps) |
+| `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off views, then `signoff run signoff/awg.toml`, the own checks and the views' read-back; about two and a half hours at eight threads |
 | `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the ECO's layout, and each of them on one bad input, which it must fail |
+
+Hand-off, from the signed-off layout:
+
+| Command | What it does |
+|---|---|
+| `make views` | build/views: the LEF abstract, Liberty models at SS, TT and FF (F1 and F2 arcs), and the layout's database, GDS, DEF, netlist, SPEF and the SDC of F1, F2 and S |
+| `make views-check`, `make views-faults` | the LEF and each Liberty read back in a small top with the port budgets of F1 and F2, and the same read-back on a LEF and a Liberty that each lack one pin, which it must fail |
+| `make handoff` | build/handoff: the routed database, GDS, views, netlist, SPEF, DEF and three-mode constraints, with a MANIFEST of SHA-256 sums |
 
 build/ should be a link to a folder outside the checkout (it holds databases of several hundred
 megabytes).
