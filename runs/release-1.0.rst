@@ -34,7 +34,10 @@ and the cell-round experiment)::
 At the release the faults check also plants the flop that never shifts (scan_enable_stuck), which
 the scan shift simulation caught ("gave the pattern back wrongly"), beside the clock mux without
 its interlock, the lane carry and the cut scan link. A run with ``--record`` (4 jobs, its own
-output folder) then wrote this build's figures to runs/signoff.csv.
+output folder, 57 min beside the release run) also gave SIGNOFF PASS, with the record check left
+out as the command does when it writes the file, and wrote this build's figures to
+runs/signoff.csv. Against build-3's row, setup slack moved from +6.8 to +7.6 ps, hold slack from
++4.4 to +4.2 ps and power from 86.156 to 86.158 mW.
 
 Release 1.0 is tagged ``v1.0``. The commits from 6dc6b17 to the tag change documents and records
 only (README.md, doc/, runs/); no file that the build reads differs, except runs/signoff.csv,
@@ -104,14 +107,21 @@ limits, so they are estimates.
 Worst paths
 -----------
 
-The worst path of each mode and corner in sign-off's reports (the slack check's items)::
+The worst path of each mode in setup and hold at SS and FF, from sign-off's reports (setup.rpt
+and hold.rpt of each mode and corner)::
 
-   F1 SS setup: slack +7.6 ps    g_lane[0].u_lane.sample[8]_reg -> u_equalizer.saved_rows_e15[270]_reg  [clk_a]
-   F1 FF hold:  slack +4.3 ps    s_axis_tdata[19] -> u_stream_rx.fifo_data_q[10][19]_reg  [s_clk]
-   F2 SS setup: slack +77.2 ps   dac_valid_reg -> dac_valid  [dac_clk]
-   F2 FF hold:  slack +4.2 ps    dac_data[55]_reg -> dac_data[55]  [dac_clk]
-   S  SS setup: slack +578.2 ps  u_clock_mux.quiet_b_count[0]_reg -> u_clock_mux.clk_b_stopped_reg  [clk_a]
-   S  FF hold:  slack +9.2 ps    scan_in[15] -> u_regs.core_write_data[19]_reg  [scan_clk]
+   F1 SS setup: slack +7.6 ps  g_lane[0].u_lane.sample[8]_reg -> u_equalizer.saved_rows_e15[270]_reg  [clk_a]
+   F1 SS hold: slack +30.9 ps  s_axis_tdata[19] -> u_stream_rx.fifo_data_q[10][19]_reg  [s_clk]
+   F1 FF setup: slack +130.7 ps  dac_sync -> u_core_cfg.dac_sync_q_reg  [clk_a]
+   F1 FF hold: slack +4.3 ps  s_axis_tdata[19] -> u_stream_rx.fifo_data_q[10][19]_reg  [s_clk]
+   F2 SS setup: slack +77.2 ps  dac_valid_reg -> dac_valid  [dac_clk]
+   F2 SS hold: slack +30.9 ps  s_axis_tdata[19] -> u_stream_rx.fifo_data_q[10][19]_reg  [s_clk]
+   F2 FF setup: slack +170.3 ps  dac_sync -> u_core_cfg.dac_sync_q_reg  [clk_b]
+   F2 FF hold: slack +4.2 ps  dac_data[55]_reg -> dac_data[55]  [dac_clk]
+   S SS setup: slack +578.2 ps  u_clock_mux.quiet_b_count[0]_reg -> u_clock_mux.clk_b_stopped_reg  [clk_a]
+   S SS hold: slack +16.5 ps  scan_in[15] -> u_regs.core_write_data[19]_reg  [scan_clk]
+   S FF setup: slack +728.3 ps  u_clock_mux.quiet_b_count[0]_reg -> u_clock_mux.clk_b_stopped_reg  [clk_a]
+   S FF hold: slack +9.2 ps  scan_in[15] -> u_regs.core_write_data[19]_reg  [scan_clk]
 
 F2's worst internal setup path is the F1 one at +132.1 ps. The F1 setup path runs from a lane's
 output sample through a buffer tree (fanout 54 and 51) into the equalizer's sum, and its launch
@@ -134,7 +144,7 @@ The hand-off folder holds 13 files with their SHA-256 sums.
 Open at the release
 -------------------
 
-- The ECO's cell round does not route clean yet (runs/eco-1.rst to eco-3.rst), so it is off by
+- The ECO's cell round does not route clean yet (runs/eco-1.rst to eco-4.rst), so it is off by
   default and the ECO swaps thresholds only. No target depends on it.
 - Hold at FF is +4.2 ps at the converter outputs and +4.3 ps at the stream inputs. The Liberty
   models read these ports 5 to 8 ps better than sign-off, so the chip must time them flat.
