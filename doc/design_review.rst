@@ -304,8 +304,10 @@ is made.
    * - 29
      - An ECO that adds cells to the routed layout does not route clean. Three tries
        (runs/eco-1.rst, runs/eco-2.rst) left metal spacing violations on M1 and M2 that later
-       router passes did not clear, and a fourth with a wider reroute (runs/eco-3.rst) gave no
-       result, so a hold miss found after routing cannot yet be repaired there.
+       router passes did not clear, a fourth with a wider reroute (runs/eco-3.rst) gave no
+       result, and a fifth on the release layout (runs/eco-4.rst) stopped at 178. The router
+       reports 165 of those on the same layout with nothing changed, so a hold miss found after
+       routing cannot yet be repaired there.
      - moderate
      - The cell round is a scripted stage, off by default. Hold in every mode is repaired before
        routing, where the flow now sees every register, and the ECO swaps thresholds only.

@@ -49,3 +49,5 @@ final-6,2026-12-21,6dc6b17,final,1.8,0.0,30.9,,0,,"build-5; F1 at SS with extrac
 eco-6,2026-12-21,6dc6b17,eco,7.6,0.0,4.3,,0,,"build-5; 1 threshold swap; cell round copied through"
 signoff-build5,2026-12-21,6dc6b17,signoff,7.6,0.0,4.2,0,0,13792,"build-5, one make signoff from a clean checkout: SIGNOFF PASS, 31 checks (lock included); record passes against build-3's row; own checks 8 of 8; views read back"
 release-1.0,2026-12-21,6dc6b17,release,7.6,0.0,4.2,0,0,13792,"signoff run --release on build-5: SIGNOFF PASS, 31 checks, faults 4 of 4 with the release-only fault; 38 min at 8 jobs"
+eco-4e,2026-12-21,a4d8c0d,eco,8.1,0.0,5.6,,178,,"cell round of try d in F1 and F2 on build-5's final layout: 4 hold buffers, 44 nets; 476 then 178 router violations; stopped in the third pass after 80 min"
+eco-4-control,2026-12-21,a4d8c0d,eco,,,,,165,,"one router pass over build-5's final layout with nothing changed: 165 metal spacing violations (rails against gated-clock roots), all among the cell round's 178"
