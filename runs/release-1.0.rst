@@ -1,8 +1,8 @@
 release-1.0: build-5, the release build
 =======================================
 
-Release 1.0 is built from one clean checkout of 6dc6b17, cloned beside the project's lock and with
-an empty build folder. ``make eco THREADS=8`` ran from 12:28 to 14:44 (2 h 16 min, detailed route
+Release 1.0 is built from one clean checkout of 6dc6b17 with an empty build folder, placed where
+sign-off's lock check finds the locked limits to compare. ``make eco THREADS=8`` ran from 12:28 to 14:44 (2 h 16 min, detailed route
 75 min), with a CI run and later a cell-round experiment on copies sharing the machine. ``make
 signoff THREADS=8`` then wrote the views, ran the sign-off command (24 min) and the project's own
 checks, and read the views back, in 51 min. It ran the threshold-swap session of the ECO a second
