@@ -110,7 +110,7 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
 | `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
 | `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO (a cell round, off unless `ECO_CELL_MODES` names modes, then threshold swaps) |
-| `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off views, then `signoff run signoff/awg.toml`, the own checks and the views' read-back; about two and a half hours at eight threads |
+| `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off views, then `signoff run signoff/awg.toml`, the own checks and the views' read-back; about three hours at eight threads (build-5: 2 h 16 min to the ECO's layout, 51 min for the rest) |
 | `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the ECO's layout, and each of them on one bad input, which it must fail |
 
 Hand-off, from the signed-off layout:
