@@ -271,7 +271,8 @@ crossing whose payload is held. Only one is in flight at a time.
    * - MODE write
      - accepted only when the core is idle (see `Mode select`_)
    * - COUNTERS read
-     - counters read in core_clk
+     - both counts read in core_clk, and from release 1.1 cleared in the same core cycle (see
+       `COUNTERS`_)
    * - TABLE read or write
      - one access to the segment table macro
 
@@ -290,7 +291,8 @@ When the late acknowledge arrives, ``CORE_BUSY`` clears and ``STATUS.LATE_DONE``
 access took effect. After ``CORE_BUSY`` clears, LATE_DONE set means that the late access took
 effect and LATE_DONE clear means that the core refused it, so firmware clears LATE_DONE while
 ``CORE_BUSY`` is 1. A late access takes its full effect, so a late MODE write that the core
-accepts changes the select at that point.
+accepts changes the select at that point, and a late COUNTERS read clears the counts (release
+1.1) although its data never reaches the bus.
 
 While core_rst_n is asserted, as the register file sees it through its synchronizer, a core
 access answers ERROR with no effect after four wait states. The wait lets an access that meets
@@ -359,7 +361,7 @@ Offsets are byte offsets on ``haddr``. Staged registers are read back as staged,
      - any write applies the staged set, reads 0
    * - 0x024
      - COUNTERS
-     - RO, core access on read
+     - RO, core access on read, cleared by the read from release 1.1
      - 0 (core_rst_n)
      - [15:0] underflow count, [31:16] framing-error count
    * - 0x100 + 4t
@@ -446,6 +448,41 @@ asserted.
 Bits 9 to 11 are reset only by the init. A late completion that sets bit 6 in the same cycle as
 a W1C write to it leaves the bit set.
 
+COUNTERS
+--------
+
+Both counts are 16 bits wide and saturate at 0xFFFF. Underflows and framing errors are defined
+in the specification (Underflow, and Stream framing and fill).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Behaviour
+   * - 1.0
+     - A read returns both counts and leaves them. Only core_rst_n clears them.
+   * - 1.1
+     - The core access that serves a read returns both counts and clears both in the same core
+       cycle. An underflow or framing error in that cycle is the first count of the next read,
+       so no event is lost. core_rst_n still clears them, and between reads they saturate as
+       in 1.0.
+
+Firmware reads COUNTERS once a frame and gets the counts of that frame. A read that the register
+file refuses, because core_rst_n is asserted or ``CORE_BUSY`` is 1, has no effect and clears
+nothing.
+
+Two kinds of read clear the counts without returning them:
+
+* A read that times out. It completes when the core clock runs again and clears the counts, and
+  ``STATUS.LATE_DONE`` is then set as for any late access that took effect. LATE_DONE set after
+  a timed-out COUNTERS read means that the counts up to its completion were lost.
+* A read whose request is up when hresetn asserts. The transfer is dropped, but the request
+  completes in the core and clears the counts. If it completes before hresetn ends, LATE_DONE
+  stays clear, because hresetn holds it clear. The first COUNTERS read after any hresetn may
+  therefore lack counts, and firmware treats it as a partial frame. If the request is still up
+  when hresetn ends, it is a timed-out read as above.
+
 Mode select
 -----------
 
@@ -497,7 +534,7 @@ specification (Resets) says what each one clears.
      - ``dac_valid`` and ``dac_data`` are 0 from the first core edge. ``dac_sync`` is ignored.
      - ``s_axis_tready`` is low.
      - Local accesses are served. Core accesses answer ERROR with no effect (see `Core
-       accesses`_). STATUS reads CORE_RESET = 1.
+       accesses`_), so a refused COUNTERS read clears nothing. STATUS reads CORE_RESET = 1.
    * - s_aresetn
      - Playback goes on.
      - ``s_axis_tready`` is low. The half being filled is dropped.
@@ -508,7 +545,8 @@ specification (Resets) says what each one clears.
      - No transfer is taken and ``hreadyout`` is low. LATE_DONE and the time-out state clear,
        and the staging registers clear once no request is up. A core access in flight is dropped
        on the bus, and a request it has raised completes in the core (see `Requests that
-       meet`_).
+       meet`_). From release 1.1 a COUNTERS read that completes this way clears the counts
+       unread (see `COUNTERS`_).
 
 An access in the first cycle after a reset ends is served as follows.
 
@@ -582,9 +620,17 @@ is free, either outcome is correct and a testbench must accept both.
    * - s_aresetn during a fill
      - The half being filled is dropped and refilled from word 0 of the next block. Ready and
        playing halves are kept.
+   * - COUNTERS read and an underflow or framing error in the core cycle of the read
+     - Release 1.0: the event is in the next read's count, as the counts are not cleared.
+       Release 1.1: the read returns the counts from before that cycle, and the event is the
+       first count of the next read.
+   * - hresetn with a COUNTERS read in flight
+     - Release 1.0: no effect on the counts. Release 1.1: a read whose request was raised
+       completes in the core and clears the counts. If it completes during hresetn, LATE_DONE is
+       not set and the first COUNTERS read after hresetn lacks those counts (see `COUNTERS`_).
    * - core access after a time-out
      - ERROR after one wait state, no effect, until the outstanding request completes (see
-       `Core accesses`_).
+       `Core accesses`_). A COUNTERS read refused this way clears nothing.
    * - staging write after a time-out or after hresetn with a request up
      - ERROR, no effect, until the outstanding request completes.
    * - W1C of LATE_DONE in the cycle that sets it

@@ -587,7 +587,11 @@ An underflow is counted when playback has no ready half to move to. The output n
   again from entry 0.
 
 The underflow counter (16 bits, saturating) counts one for each start with no ready half and one
-for each replay. It is read in ``COUNTERS`` and cleared by core_rst_n.
+for each replay. It is read in ``COUNTERS`` and cleared by core_rst_n. In release 1.0 nothing
+else clears it. From release 1.1 the core access that serves a ``COUNTERS`` read also clears it,
+in the cycle in which it returns the count, and an underflow in that cycle is the first count of
+the next read. Reads that clear the counts without returning them (a read that times out, or one
+in flight at hresetn) are defined in the interface specification (COUNTERS).
 
 Stream framing and fill
 =======================
@@ -604,7 +608,9 @@ The half is marked ready when word 1,023, carrying ``tlast``, is written.
 A framing error is ``tlast`` on any other word, or word 1,023 without ``tlast``. The half is then
 not marked ready and the framing-error counter (16 bits, saturating) counts one. The controller
 refills the same half from word 0. If the offending word carried ``tlast`` the next word is word
-0 at once. Otherwise the words up to and including the next ``tlast`` are discarded first.
+0 at once. Otherwise the words up to and including the next ``tlast`` are discarded first. The
+framing-error counter is read and cleared with the underflow counter, in release 1.0 by
+core_rst_n alone and from release 1.1 also by each ``COUNTERS`` read (see Underflow).
 
 A source that starts at a block boundary after a reset must first send one framing word with
 ``tlast`` (any data), because that word ends the discard.
