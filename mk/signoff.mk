@@ -7,12 +7,23 @@
 # and the views are all reported; any of them failing fails the target.
 # Another layout is judged with, for example, make signoff-only
 # SIGNOFF_STAGE=6_final.
+#
+# Release 1.1 is a functional ECO on release 1.0's final layout, so the same
+# target then makes the ECO's layout and signs it off with its own
+# configuration. The 1.0 sign-off and the ECO's layout stages read the same
+# database and run side by side.
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STAGE ?= 7_eco
 
-.PHONY: signoff signoff-only
-signoff: eco ## the whole flow to GDS and the ECO, then sign-off, the own checks and the hand-off views
+.PHONY: signoff signoff-only signoff-1.0 signoff-1.1 eco-views eco-views-check eco-signoff-only
+signoff: eco ## the whole flow to GDS and the ECO, then sign-off, the own checks and the hand-off views, for 1.0 and for the 1.1 ECO
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -Otarget signoff-1.0 eco-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: ## views, sign-off, own checks and view read-back of the 1.0 layout as it stands
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-only || status=1; \
@@ -23,4 +34,31 @@ signoff-only: ## sign-off and the own checks on the layout as it stands (SIGNOFF
 	@status=0; \
 	signoff run signoff/awg.toml -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	exit $$status
+
+# RELEASE 1.1
+# The ECO's views, reports and own checks have folders of their own, and
+# the own checks read the patched RTL.
+ECO_STAGE ?= 9_eco
+ECO_VIEW_VARS = VIEWS=$(BUILD)/eco/views VIEW_STAGE=$(BUILD)/eco/$(ECO_STAGE) SIGNOFF_REPORTS=$(BUILD)/signoff/awg-1.1
+ECO_OWN_VARS = OWN_DIR=$(BUILD)/eco/ownchecks OWN_FLOW_DIR=$(BUILD)/eco OWN_STAGE=$(ECO_STAGE) \
+  OWN_FLOORPLAN_DB=$(BUILD)/flow/scan_swap.odb RTL_FILES="$(ECO_RTL_FILES)"
+
+signoff-1.1: ## views, sign-off, own checks and view read-back of the 1.1 ECO layout as it stands
+	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-only || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
+	exit $$status
+
+eco-views: eco-source
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-views-check: eco-source
+	$(MAKE) --no-print-directory views-check $(ECO_VIEW_VARS)
+
+eco-signoff-only: eco-source
+	@status=0; \
+	signoff run signoff/awg-1.1.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS) || status=1; \
 	exit $$status
