@@ -69,10 +69,36 @@ model and is timed flat too. The kit has one set of extraction rules, so the one
 corner. runs/views-2.rst compares the port slacks through the release build's models with its
 own sign-off figures, and runs/views-1.rst does the same for build-2.
 
-The mode constraints call ``at_mean_arrival`` from the sign-off tool's SDC helpers
-(/opt/signoff/sdc.tcl). It refers a port budget to the clock pin of the register whose arrival is
-nearest the mean of its tree (``-reference_pin``). A chip flow without that tool must name such a
-pin itself, or count the tree's mean insertion delay into the budget.
+The mode constraints in the repository call ``at_mean_arrival`` from the sign-off tool's SDC
+helpers (/opt/signoff/sdc.tcl), which refers each port budget to the clock pin of the register
+whose arrival is nearest the mean of its tree. The hand-off constraints carry that pin instead
+and need neither the helpers nor the tool. ``make handoff`` writes them with flow/handoff_sdc.tcl,
+which reads each mode's constraints in an openroad session of one corner on the layout that the
+views are built from, as sign-off does, and writes them out with common.sdc inlined. The helpers'
+source line becomes a table of the chosen pins (``reference_pin``), and each call becomes
+``-clock CLOCK -reference_pin PIN``. Each file says at its top that it is generated, from which
+file, for which corner and on which layout. Clocks must be propagated, as in sign-off.
+
+The register nearest the mean is not the same at SS, TT and FF, so the hand-off has one file for
+each mode and corner (f1_ss.sdc to s_ff.sdc) and a chip timer reads the one of its corner. On
+build-5's layout the files name the registers that sign-off chose, in every mode and corner.
+
+The installed timer passes no clock edge through a clock gate whose test enable is tied, while
+sign-off's timer does. In S the generator and the read-back therefore hold the scan flops' SE pins
+at 1 in place of scan_en while they read the constraints, as the flow does (constraints/s_flow.sdc),
+so that every register behind a gate is clocked and counts in the mean. The files keep scan_en at
+1 as written.
+
+``make handoff-check`` times each mode and corner twice, in openroad on the routed database with
+the repository's constraints and in sta on the netlist and SPEF with the hand-off file alone, and
+compares every port's worst setup and hold slack. They must agree within 0.001 ps. Both sessions
+read the same netlist, parasitics and numbers, so any larger difference is a change of reference.
+The tolerance is kept this small because the next register to the mean can lie only a few
+femtoseconds from the chosen one. ``make handoff`` runs the check first, and
+``make handoff-faults`` shows it failing on F1's file at SS with clk_a referred to another
+register of the core tree. On build-5's layout every port of the nine files matched with no
+difference at the 0.1 fs that the check prints. In the fault run the changed pin moved 24 port
+slacks by about 0.03 ps, which failed the check.
 
 Pins
 ====

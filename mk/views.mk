@@ -90,12 +90,81 @@ views-faults: views $(VIEW_CHECK)/awg_views_top.v ## the read-back on a LEF and 
 
 # HAND-OFF
 # Integration takes these files as they stand, each with its SHA-256 in
-# MANIFEST. The constraints keep their folder, because f1.sdc, f2.sdc and
-# s.sdc source constraints/common.sdc.
-handoff: views ## the routed database, GDS, LEF, Liberty, netlist, SPEF, DEF and the SDC of F1, F2 and S in build/handoff, with MANIFEST
+# MANIFEST. The mode constraints refer their port budgets to a register
+# chosen on the layout by the sign-off command's SDC helpers, which a chip
+# team does not have. The hand-off carries them resolved instead, one file a
+# mode and corner, because the register nearest the mean arrival differs
+# between corners. Each resolved file must time every port as the source
+# constraints do before it is handed off.
+HANDOFF_MODES := f1 f2 s
+HANDOFF_DIR := $(VIEWS)/handoff
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+HANDOFF_NAMES := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+HANDOFF_SDC := $(HANDOFF_NAMES:%=$(HANDOFF_DIR)/%.sdc)
+HANDOFF_SLACKS := $(HANDOFF_NAMES:%=$(HANDOFF_CHECK)/%.tsv)
+HANDOFF_TOLERANCE_PS ?= 0.001
+handoff_mode = $(word 1,$(subst _, ,$(notdir $(1))))
+handoff_corner = $(word 2,$(subst _, ,$(notdir $(1))))
+
+.PHONY: handoff-sdc handoff-check handoff-faults
+
+handoff: views $(HANDOFF_SLACKS) ## the routed database, GDS, LEF, Liberty, netlist, SPEF, DEF and the resolved SDC of F1, F2 and S at each corner in build/handoff, with MANIFEST
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
 	cp -p $(VIEW_LAYOUT) $(VIEW_MODELS) $(HANDOFF)
-	cp -p $(VIEW_SDC) $(HANDOFF)/constraints
+	cp -p $(HANDOFF_SDC) $(HANDOFF)/constraints
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in MANIFEST"
+
+handoff-sdc: $(HANDOFF_SDC) ## the SDC of F1, F2 and S at each corner with the reference pins resolved, in build/views/handoff
+
+$(HANDOFF_DIR)/%.sdc: flow/handoff_sdc.tcl flow/handoff_scan_enable.tcl $(VIEWS)/awg_top.odb $(VIEWS)/awg_top.spef $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+	@mkdir -p $(dir $@)
+	VIEWS_DIR=$(VIEWS) VIEW_STAGE=$(VIEW_STAGE) HANDOFF_MODE=$(call handoff_mode,$*) VIEW_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_SDC=$@ $(OPENROAD) -log $(HANDOFF_DIR)/$*.log flow/handoff_sdc.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_DIR)/$*.log
+
+# READ-BACK
+# Each mode and corner is timed twice: in openroad on the routed database
+# with the source constraints, as sign-off reads them, and in sta on the
+# netlist with the resolved file alone. Every port's worst setup and hold
+# slack must agree within HANDOFF_TOLERANCE_PS.
+handoff-check: $(HANDOFF_SLACKS) ## time every mode and corner with the source and the resolved SDC, and compare each port's slacks
+
+$(HANDOFF_CHECK)/source_%.tsv: flow/handoff_check.tcl flow/handoff_scan_enable.tcl $(VIEWS)/awg_top.odb $(VIEWS)/awg_top.spef $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+	@mkdir -p $(dir $@)
+	VIEWS_DIR=$(VIEWS) HANDOFF_MODE=$(call handoff_mode,$*) VIEW_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_READ=constraints/$(call handoff_mode,$*).sdc HANDOFF_SLACKS=$@ \
+	  $(OPENROAD) -log $(HANDOFF_CHECK)/source_$*.log flow/handoff_check.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_CHECK)/source_$*.log; exit 1; }
+
+$(HANDOFF_CHECK)/%.tsv: $(HANDOFF_CHECK)/source_%.tsv $(HANDOFF_DIR)/%.sdc $(VIEWS)/awg_top.v
+	$(MAKE) --no-print-directory handoff-read HANDOFF_NAME=$* HANDOFF_READ=$(HANDOFF_DIR)/$*.sdc HANDOFF_OUTPUT=$@
+
+# The read takes the resolved file from HANDOFF_READ, so that a fault run
+# can point it at a damaged copy.
+.PHONY: handoff-read
+handoff-read:
+	@VIEWS_DIR=$(VIEWS) HANDOFF_MODE=$(call handoff_mode,$(HANDOFF_NAME)) VIEW_CORNER=$(call handoff_corner,$(HANDOFF_NAME)) \
+	  HANDOFF_READ=$(HANDOFF_READ) HANDOFF_SLACKS=$(HANDOFF_OUTPUT) HANDOFF_SOURCE_SLACKS=$(HANDOFF_CHECK)/source_$(HANDOFF_NAME).tsv \
+	  HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) \
+	  sta -no_init -no_splash -exit flow/handoff_check.tcl > $(basename $(HANDOFF_OUTPUT)).log 2>&1; \
+	  status=$$?; sed -n '/^[FS][12]* at/,/^largest difference/p' $(basename $(HANDOFF_OUTPUT)).log; grep '^handoff-check:' $(basename $(HANDOFF_OUTPUT)).log; \
+	  test $$status -eq 0 && test -f $(HANDOFF_OUTPUT)
+
+# READ-BACK ON A BAD INPUT
+# F1's file at SS with clk_a referred to another register of the core tree
+# must fail the read-back.
+HANDOFF_FAULTS := $(HANDOFF_CHECK)/faults
+HANDOFF_FAULT_PIN := u_sequencer.sample_count[0]_reg/CLK
+
+handoff-faults: $(HANDOFF_CHECK)/source_f1_ss.tsv $(HANDOFF_DIR)/f1_ss.sdc ## the read-back on an F1 file with one reference pin changed, which it must fail
+	rm -rf $(HANDOFF_FAULTS)
+	mkdir -p $(HANDOFF_FAULTS)
+	sed 's|^set reference_pin(clk_a) .*|set reference_pin(clk_a) [get_pins {$(HANDOFF_FAULT_PIN)}]|' $(HANDOFF_DIR)/f1_ss.sdc > $(HANDOFF_FAULTS)/f1_ss.sdc
+	! cmp -s $(HANDOFF_DIR)/f1_ss.sdc $(HANDOFF_FAULTS)/f1_ss.sdc
+	! $(MAKE) --no-print-directory handoff-read HANDOFF_NAME=f1_ss HANDOFF_READ=$(HANDOFF_FAULTS)/f1_ss.sdc \
+	  HANDOFF_OUTPUT=$(HANDOFF_FAULTS)/f1_ss.tsv > $(HANDOFF_FAULTS)/f1_ss.out 2>&1
+	grep -m3 'with $(HANDOFF_FAULTS)/f1_ss.sdc$$' $(HANDOFF_FAULTS)/f1_ss.out
+	@echo "handoff-faults: the F1 file with clk_a from $(HANDOFF_FAULT_PIN) failed the read-back"
