@@ -10,7 +10,7 @@ ECO_START := $(addprefix $(ECO)/start.,odb gds def v spef)
 
 .PHONY: eco-layout eco-start eco-start-check eco-synth eco-patch eco-route
 
-eco-layout: $(ECO)/9_eco.odb $(ECO)/9_eco.gds $(ECO)/9_eco.png ## the 1.1 ECO on the 1.0 layout: patch, route, fill, swaps, GDS and picture in build/eco
+eco-layout: eco-start-check $(ECO)/9_eco.odb $(ECO)/9_eco.gds $(ECO)/9_eco.png ## the 1.1 ECO on the 1.0 layout: patch, route, fill, swaps, GDS and picture in build/eco
 eco-start: $(ECO_START) ## copies of the 1.0 layout that the ECO starts from
 eco-synth: $(ECO)/synth.v ## synthesis of the patched RTL
 eco-patch: $(ECO)/8_patch.odb ## the changed registers' cones copied into the start layout, dead gates swept
@@ -49,21 +49,34 @@ $(ECO_START): $(ECO)/start.%: FORCE
 	@mkdir -p $(ECO)
 	@cmp -s $(ECO_START_STAGE).$* $@ || { echo "eco: $@ from $(ECO_START_STAGE).$*"; cp $(ECO_START_STAGE).$* $@; }
 
-# The start must be the layout that release 1.0 handed off.
+# The start must be the layout that release 1.0 handed off. A GDS written
+# again carries the time of writing in its library and structure records,
+# so where its hash differs, its body with those dates zeroed is held to the
+# released one's (eco/release-1.0.gds-body.sha256).
 RELEASE_MANIFEST ?= eco/release-1.0.MANIFEST
+RELEASE_GDS_BODY ?= eco/release-1.0.gds-body.sha256
 
 eco-start-check: $(ECO)/start.odb $(ECO)/start.gds ## the start layout's database and GDS against the 1.0 hand-off MANIFEST
 	@test -f $(RELEASE_MANIFEST) || { echo "eco-start-check: no $(RELEASE_MANIFEST)"; exit 1; }
+	@test -f $(RELEASE_GDS_BODY) || { echo "eco-start-check: no $(RELEASE_GDS_BODY)"; exit 1; }
 	@status=0; \
 	for suffix in odb gds; do \
 	  expected=$$(awk -v name=awg_top.$$suffix '$$2 == name { print $$1 }' $(RELEASE_MANIFEST)); \
 	  actual=$$(sha256sum < $(ECO)/start.$$suffix | cut -d' ' -f1); \
 	  if [ -z "$$expected" ]; then \
 	    echo "eco-start-check: $(RELEASE_MANIFEST) lists no awg_top.$$suffix"; status=1; \
-	  elif [ "$$expected" != "$$actual" ]; then \
-	    echo "eco-start-check: start.$$suffix differs from the release's awg_top.$$suffix ($$actual, released $$expected)"; status=1; \
-	  else \
+	  elif [ "$$expected" = "$$actual" ]; then \
 	    echo "eco-start-check: start.$$suffix is the release's awg_top.$$suffix"; \
+	  elif [ $$suffix = gds ]; then \
+	    body=$$($(PYTHON) scripts/gds_body_hash.py $(ECO)/start.gds) || { status=1; continue; }; \
+	    released=$$(awk '$$2 == "awg_top.gds" { print $$1 }' $(RELEASE_GDS_BODY)); \
+	    if [ -n "$$released" ] && [ "$$body" = "$$released" ]; then \
+	      echo "eco-start-check: start.gds differs from the release's awg_top.gds in its record dates only"; \
+	    else \
+	      echo "eco-start-check: start.gds differs from the release's awg_top.gds ($$actual, released $$expected; body $$body, released $$released)"; status=1; \
+	    fi; \
+	  else \
+	    echo "eco-start-check: start.$$suffix differs from the release's awg_top.$$suffix ($$actual, released $$expected)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -31,6 +31,29 @@ except = [
 ]
 reason = "the COUNTERS clear of release 1.1 replaces the next-state logic of u_core_cfg.underflow_count and u_core_cfg.framing_count, and the old logic's gates that drive nothing then are removed"
 
+# ECO TARGETS
+# The change may add, remove and reroute no more than the patch did when it
+# was built, and resizes and moves nothing of the start layout.
+[[goal]]
+figure = "cells_added"
+max = 123
+
+[[goal]]
+figure = "cells_removed"
+max = 102
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 273
+
 [[macro]]
 name = "fakeram_256x64"
 
