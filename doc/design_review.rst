@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before any design work by engineers who had no part in it and worked only
 from the requirements and the plan. Each row below is a fault they showed with a concrete case,
-the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 29 are
+the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 39 are
 cases found later, in the design and its builds, which had the same treatment and are built into
 the specification.
 
@@ -312,3 +312,94 @@ is made.
      - The cell round is a scripted stage, off by default. Hold in every mode is repaired before
        routing, where the flow now sees every register, and the ECO swaps thresholds only.
      - Not covered. The open item is listed in the README.
+   * - 30
+     - Release 1.1 change request. COUNTERS is read once a frame, but in 1.0 the counts saturate
+       at 0xFFFF and only core_rst_n clears them, so after one long run every read returns
+       0xFFFF and a new underflow cannot be seen.
+     - serious
+     - The core access that serves a COUNTERS read clears both counts at the edge that returns
+       them, and an event of that cycle is the first count of the next read (doc/interface.rst,
+       COUNTERS). The change is confined to the counters of awg_core_cfg and is made as a
+       functional ECO on the routed 1.0 layout (eco/).
+     - The counters run of the 1.1 bench, which fails on 1.0's netlist, and the three faults of
+       the change planted under sign-off's faults check (runs/release-1.1.rst).
+   * - 31
+     - Without a design description of its own, sign-off's rtl, bench, gatesim, coverage and
+       mutants would judge the 1.1 layout against the 1.0 RTL and never run the new tests.
+     - serious
+     - ``make eco-source`` applies eco/*.patch to a copy of the tree in build/eco/src and writes
+       build/eco/design.json with the copy's paths, which signoff/awg-1.1.toml reads, together
+       with the patched RTL's netlist as files.synth.
+     - The 1.1 sign-off run: twelve bench runs on the patched RTL and both netlists, and equiv
+       and rtl against the patched RTL (runs/release-1.1.rst).
+   * - 32
+     - LATE_DONE cannot tell firmware that a COUNTERS read cleared the counts unread when its
+       request completes in the core during hresetn, because hresetn holds LATE_DONE clear.
+     - moderate
+     - The first COUNTERS read after any hresetn may lack counts, and firmware treats it as a
+       partial frame (doc/interface.rst, COUNTERS).
+     - The counters run: a read whose request is up at hresetn completes inside the reset with
+       LATE_DONE and CORE_BUSY clear, and the first read after it returns 0 after 3 framing
+       errors.
+   * - 33
+     - The bench may hold twelve runs, eleven are used, and all runs must stay under 40 s
+       together, so every COUNTERS case, saturation included, must fit in one short run.
+     - minor
+     - One counters run, with s_clk at 2 GHz so that one framing error arrives each core cycle
+       from one-word blocks (65,535 in about 60 us) and a 16-sample half replayed for underflows.
+     - The whole 1.1 bench takes 5.4 s on the RTL (counters 1.75 s) and 42.8 s on the patched
+       RTL's netlist, all four starts passing.
+   * - 34
+     - A router pass over the unchanged 1.0 layout reports about 165 spacing violations between
+       the rails and the roots of the gated clock trees, which stopped every cell-adding ECO
+       round. The tree builder gives those roots a rule that doubles the spacing, the route
+       stage tapers them to the default rule at their pins, and a router that reads the routed
+       database back holds the tapered paths to the rule.
+     - serious
+     - No rule of the LEF or the kit is broken there (runs/router-1.rst). The ECO's route sets
+       the rules of the untouched rule nets aside, routes the changed nets, and puts the rules
+       and those nets' original wires back.
+     - runs/router-1.rst: sign-off's drc draws over 16 of the 28 windows that hold the places.
+       The ECO's route ends at 0 violations, and the control pass with the rules kept gives 165
+       on 1.0 and 170 on 1.1, the 5 more between new wires and root nets (runs/release-1.1.rst).
+   * - 35
+     - A rerun of 1.0's threshold-swap session rewrites 7_eco with the same content and a new
+       date, which would restart every ECO stage after it.
+     - minor
+     - The ECO starts from copies of 7_eco that are renewed only where the content differs, and
+       ``make eco-start-check`` holds the copies' SHA-256 to the 1.0 hand-off MANIFEST
+       (eco/release-1.0.MANIFEST).
+     - runs/release-1.1.rst.
+   * - 36
+     - flow/eco.tcl copies the SPEF with its source's date, so ``make signoff`` runs 1.0's
+       threshold-swap session twice.
+     - minor
+     - eco.tcl is a 1.0 script and stays as it is, and the rerun gives the same layout. The ECO's
+       own swap stage (eco/swap.tcl) gives its copy the current time.
+     - runs/release-1.1.rst.
+   * - 37
+     - The hand-off SDCs source the sign-off command's helper file by its install path and call
+       ``at_mean_arrival``, so a chip team cannot read them as delivered.
+     - moderate
+     - ``make handoff`` writes each mode's SDC once a corner, with the reference pin that the
+       helper chose written in and the helper gone, because the register nearest the mean arrival
+       differs between SS, TT and FF.
+     - ``make handoff-check``: every port's setup and hold slack with the written files equals the
+       source constraints' within 0.001 ps in F1, F2 and S at SS, TT and FF on build-5's layout,
+       and ``make handoff-faults`` fails on one reference pin changed.
+   * - 38
+     - Sign-off's drc draws 52 of the die's 260 windows. Two further draws on the 1.0 layout found
+       ``M6.W.3`` at two short M6 pieces of the core_clk trunk, 64 nm tall, where the trunk rule's
+       double width drops through V5 and V6. The default draw does not hold them.
+     - moderate
+     - None yet. Rerouting the trunk under a rule whose M6 width is no even multiple of 32 nm
+       would clear them, at some change of the trunk's delay.
+     - Not covered. Listed open in the README.
+   * - 39
+     - The 1.1 route leaves the wires of the nets outside the patch as they were, but extraction
+       of the routed database gives another capacitance for 2,400 nets, and the ports lose 0.4 to
+       2.1 ps of hold and 1.2 ps of F2 converter setup against 1.0.
+     - minor
+     - None yet. Every mode and corner still passes. The cause inside the route session was not
+       found (runs/release-1.1.rst).
+     - Not covered. Listed open in the README.

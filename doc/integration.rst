@@ -15,6 +15,13 @@ records are in runs/. Timing through the
 SRAMs rests on their typical-only views, and power and IR drop on the SRAM power of the limits,
 so those figures are estimates.
 
+Release 1.1 changes only the COUNTERS register (it is cleared by each read) and is an ECO on the
+1.0 layout. Its pins, outline, abstract and clock tree are those of 1.0, and its LEF is the same
+file. Its Liberty models are in views/1.1/, written by ``make eco-views`` from build/eco/9_eco,
+and ``make handoff VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco HANDOFF=build/eco/handoff``
+collects its hand-off. The figures below are those of 1.0 unless they say otherwise, and
+runs/release-1.1.rst gives 1.1's beside them.
+
 Hand-off views
 ==============
 

@@ -51,3 +51,10 @@ signoff-build5,2026-12-21,6dc6b17,signoff,7.6,0.0,4.2,0,0,13792,"build-5, one ma
 release-1.0,2026-12-21,6dc6b17,release,7.6,0.0,4.2,0,0,13792,"signoff run --release on build-5: SIGNOFF PASS, 31 checks, faults 4 of 4 with the release-only fault; 38 min at 8 jobs"
 eco-4e,2026-12-21,a4d8c0d,eco,8.1,0.0,5.6,,178,,"cell round of try d in F1 and F2 on build-5's final layout: 4 hold buffers, 44 nets; 476 then 178 router violations; stopped in the third pass after 80 min"
 eco-4-control,2026-12-21,a4d8c0d,eco,,,,,165,,"one router pass over build-5's final layout with nothing changed: 165 metal spacing violations (rails against gated-clock roots), all among the cell round's 178"
+router-1-control,2026-12-21,71a1433,eco,,,,,0,,"one router pass over build-5's 7_eco with the tree rules of 70 untouched root nets set aside: 0 violations (165 with the rules kept, eco-4-control); 34 min at 4 threads"
+router-1-drc,2026-12-21,71a1433,drc,,,,,,,"signoff --only drc with seeds 1 and 2 on build-5's 7_eco: 16 of the 28 windows that hold the 165 places, no M1 or M2 marker there; M6.W.3 on two core_clk trunk pieces (2 and 4 markers); 31 min a draw"
+eco-patch-6,2026-12-21,6c286e1,eco,,,109.6,,,,"build-6, release 1.1: 123 cells added, 102 dead gates and 93 covered fillers removed, 169 nets; estimated parasitics, changed registers' D pins setup +247.5 ps"
+eco-route-6,2026-12-21,6c286e1,route,,,,0,0,,"build-6: route of 169 nets with the tree rules set aside and the rule nets' wires kept; violations by pass 145 14 4 1 1 0; 170 nets rerouted; 28 min at 8 threads"
+eco-6-1v1,2026-12-21,6c286e1,eco,7.6,0.0,3.8,,0,,"build-6: fill, extraction and swap round (0 swaps); changed registers setup +223.7 ps, hold +45.4 ps"
+signoff-build6,2026-12-21,6c286e1,signoff,7.6,0.0,3.8,0,0,13794,"build-6, release 1.1: signoff run signoff/awg-1.1.toml --record: SIGNOFF PASS, 30 checks, frozen (123 added, 102 removed, 0 resized, 0 moved, 273 nets rerouted), equiv and rtl judged; lock had nothing to compare in the copy"
+eco-6-control,2026-12-21,6c286e1,eco,,,,,170,,"one router pass over build-6's 9_eco with the tree rules kept: 170, of which 165 of the 1.0 kind and 5 between new wires and root nets on M3 to M5; 62 min at 4 threads"

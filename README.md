@@ -9,7 +9,7 @@ cycle to the converter port: 4.5 GS/s at 1.125 GHz (F1) and 3.93216 GS/s at 983.
 Registers are on AHB-Lite. The block is flat, in ASAP7, with full scan (16 chains) and a third mode
 for scan shift (S).
 
-![Routed layout of the release build, build-5](runs/build-5.png)
+![Routed layout of release 1.1 (build-6)](runs/release-1.1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is
@@ -17,47 +17,64 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst). Every run that decided something is recorded in
 [runs/](runs/).
 
+## Releases
+
+| Release | What it is | Built by | Signed off by |
+|---|---|---|---|
+| 1.0 (`v1.0`) | the block as specified, COUNTERS cleared only by core_rst_n | `make eco` from the tree (rtl/, flow/, constraints/), to build/flow/7_eco | signoff/awg.toml |
+| 1.1 | 1.0 with COUNTERS cleared by each read (doc/interface.rst, COUNTERS), as a functional ECO on 1.0's routed layout | `make eco-layout`: eco/*.patch applied to a copy of the tree in build/eco/src, and the ECO's stages on copies of 7_eco, to build/eco/9_eco | signoff/awg-1.1.toml, with a [frozen] table against 1.0's database |
+
+The 1.0 RTL and scripts stay as they were released, so the same tree rebuilds the 1.0 database
+(build-7 rebuilt its database byte for byte, and its GDS differs in the record dates only) and then makes 1.1 from it. `make signoff` does both and signs
+off both.
+
 ## Status
 
-The block is **signed off**. build-5 (runs/release-1.0.rst) built it from a clean checkout of
-6dc6b17 to GDS with one `make signoff THREADS=8`, and the sign-off command gave SIGNOFF PASS
-(31 checks pass; frozen, antenna and levels have nothing to judge) with the project's own checks
-passing, 8 of 8, and the hand-off views read back. `signoff run --release` on the same layout is
-recorded in runs/release-1.0.rst, and runs/signoff.csv holds this build's figures. signoff/pending
-is empty. Release 1.0 is tagged `v1.0`; the commits after 6dc6b17 up to the tag change records
-and documents only.
+Release 1.0 is **signed off** (build-5, runs/release-1.0.rst): one `make signoff` from a clean
+checkout of 6dc6b17 gave SIGNOFF PASS with the own checks passing, and `signoff run --release`
+passed.
 
-The RTL is frozen (runs/rtl-freeze.rst), with one change after freeze from a reading of the frozen
-design (doc/design_review.rst, row 22). All timing rests on the typical-only SRAM views, and power
-and IR drop on the SRAM power in the limits, so they are estimates.
+Release 1.1 gave **SIGNOFF PASS** in build-6 (runs/release-1.1.rst): the ECO's stages on
+build-5's layout with the scripts of 6c286e1, and `signoff run signoff/awg-1.1.toml --record`
+with frozen, equiv and rtl judged (30 checks pass; the copy was not beside the locked limits, so
+lock had nothing to compare). The ECO added 123 cells, removed 102, resized and moved none, and
+rerouted 273 of 59,296 nets, with 0 router violations. The clean `make signoff` of both releases
+(build-7), `signoff run --release` on 1.1 and the own checks on the 1.1 layout are recorded in
+runs/release-1.1.rst as far as they had run. 1.1 is not tagged until they pass.
 
-| Target (specification) | Limit | Measured | Run, commit |
+All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
+limits, so they are estimates.
+
+| Target (specification) | Limit | 1.1: build-6, 6c286e1 | 1.0: build-5, 6dc6b17 |
 |---|---|---|---|
-| Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | build-5, 6dc6b17 |
-| Sustained rate | 4 samples a cycle | 4.0 | build-5, 6dc6b17 |
-| core_clk phases at a mux switch | at least 444 ps | 444.4 ps over 1,000 switches each way | own checks, build-5, 6dc6b17 |
-| Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 98.9% and 98.5% | build-5, 6dc6b17 |
-| Cells after synthesis | about 50,000 | 52,189 with `EQ_TAPS` = 3 | build-5, 6dc6b17 |
-| Starting utilization, outline | 54%, 3:2 | 54.3%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um (24,745 um2) | build-5, 6dc6b17 |
-| Setup, F1 / F2 / S at SS | no negative slack | +7.6 / +132.1 / +578.2 ps | build-5, 6dc6b17 |
-| Hold, F1 / F2 at FF | no negative slack | +4.3 / +4.2 ps | build-5, 6dc6b17 |
-| Hold, S at SS / TT / FF | no negative slack | +16.5 / +11.2 / +9.2 ps | build-5, 6dc6b17 |
-| Converter port, F1: output setup at SS / hold at FF | no negative slack | +34.1 / +5.7 ps | build-5, 6dc6b17 |
-| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 266.0 / 264.0 ps | own clock check, build-5, 6dc6b17 |
-| core_clk skew, every sink, F1 and F2 | at most 80 ps | 46.6 ps | own clock check, build-5, 6dc6b17 |
-| Slew and capacitance, every mode and corner | Liberty limits | worst 306.6 ps of 320, 17.1 fF of 23.0 | build-5, 6dc6b17 |
-| Global route overflow, router violations | none | 0, 0 | build-5, 6dc6b17 |
-| DRC, LVS, antennas | clean | DRC passes on the 52 of 260 windows that the command drew; LVS passes; the kit has no antenna rules | build-5, 6dc6b17 |
-| SLVT share | at most 28% of cells | 7.11% | own checks, build-5, 6dc6b17 |
-| IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV; 0.95% (VDD) | build-5, 6dc6b17 |
-| Power, workload in F1 at SS | | 86.2 mW | build-5, 6dc6b17 |
+| Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
+| Sustained rate | 4 samples a cycle | 4.0 | 4.0 |
+| core_clk phases at a mux switch | at least 444 ps | clock mux unchanged | 444.4 ps over 1,000 switches each way (own checks) |
+| Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 98.9% and 98.5% (twelve runs) | 29 of 30 / 20 of 20; 98.9% and 98.5% (eleven runs) |
+| Cells after synthesis | about 50,000 | 52,746 (the ECO copies only the changed cones: 123 cells added, 102 removed) | 52,189 with `EQ_TAPS` = 3 |
+| Starting utilization, outline | 54%, 3:2 | unchanged (frozen) | 54.3%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um (24,745 um2) |
+| Setup at SS, F1 / F2 / S, worst path | no negative slack | +7.6 / +76.0 / +578.2 ps | +7.6 / +77.2 / +578.2 ps |
+| Setup at SS, F2, worst internal path | no negative slack | +132.1 ps | +132.1 ps |
+| Hold at FF, F1 / F2 / S | no negative slack | +3.8 / +3.8 / +8.7 ps | +4.3 / +4.2 / +9.2 ps |
+| Hold at SS, S | no negative slack | +14.4 ps | +16.5 ps |
+| Converter port, F1: output setup at SS / hold at FF | no negative slack | +32.9 / +5.9 ps | +34.1 / +5.7 ps |
+| core_clk insertion delay and skew (sign-off's figures) | at most 350 ps, 80 ps (own clock check) | 335.4 ps, 169.0 ps | 335.4 ps, 168.3 ps |
+| Slew and capacitance, every mode and corner | Liberty limits | electrical check passes | worst 306.6 ps of 320, 17.1 fF of 23.0 |
+| Router violations | none | 0 (the ECO's route) | 0 |
+| DRC, LVS, antennas | clean | DRC passes on the 52 of 260 windows that the command drew (see Open); LVS passes; no antenna rules | the same |
+| IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV; 0.95% (VDD) |
+| Power, workload in F1 at SS | | 86.2 mW | 86.2 mW |
+
+The F2 setup row gives the worst path of all, from `dac_valid_reg` to the converter port; the
+worst path inside the block follows it. Own-check figures of 1.0 (insertion delay 266.0 / 264.0 ps
+and skew 46.6 ps over every sink, SLVT 7.11%) are in runs/release-1.0.rst.
 
 Closed:
 
-- RTL of every unit at full size, the reference model, and the self-checking testbench (11 runs),
-  which passes on the RTL and on both netlists. The final netlist proves equal to the synthesized
-  one, and to the RTL for all but three of 18,914 compare points, which matched over 20,000
-  random cycles.
+- RTL of every unit at full size, the reference model, and the self-checking testbench (11 runs
+  in 1.0, twelve in 1.1 with the counters run), which passes on the RTL and on both netlists. The
+  final netlist proves equal to the synthesized one, and to the RTL for all but three of 18,914
+  compare points, which matched over 20,000 random cycles.
 - The clock mux bench: 1,000 switches each way, every phase of core_clk at least 444 ps, and the
   2 ns separation of the two resets (doc/integration.rst, Reset order).
 - Constraints for F1, F2 and S with every exception's reason (doc/integration.rst, Timing
@@ -66,34 +83,43 @@ Closed:
   LVT flops on the paths that need them (runs/margin-1.rst), hold repair in S on every register
   (runs/scan-hold-1.rst) and a threshold-swap ECO. Each of the flow's stops and each own check has
   been seen to fail on a planted fault, and sign-off's faults check plants four faults special to
-  the block (clock mux interlock, lane carry, a cut scan link, a flop that never shifts).
-- Hand-off views: the LEF and the Liberty models at SS, TT and FF in views/, which sign-off holds
-  equal to the ones `make views` builds, read back by `make views-check` and failed on two
-  damaged views by `make views-faults` (runs/views-2.rst), and `make handoff`.
+  the block (clock mux interlock, lane carry, a cut scan link, a flop that never shifts), and in
+  1.1 three more of the change itself.
+- A functional ECO that adds cells to the routed layout and routes clean (release 1.1). The
+  router's 165 markers on the unchanged 1.0 layout are the clock tree's doubled-spacing rule on
+  paths that the route stage tapered at the pins, and break no LEF or kit rule at the places drawn
+  (runs/router-1.rst). The ECO's route sets those rules aside and keeps those nets' wires.
+- Hand-off views: the LEF and the Liberty models at SS, TT and FF in views/ (1.0) and views/1.1/,
+  which sign-off holds equal to the ones `make views` and `make eco-views` build, read back by
+  `make views-check` and failed on two damaged views by `make views-faults` (runs/views-2.rst).
+  `make handoff` writes the SDC of each mode and corner with its reference pins resolved, and
+  holds every port's slack to that of the source constraints (`make handoff-check`,
+  doc/integration.rst).
 
 Open:
 
-- An ECO that adds cells does not route clean yet (runs/eco-1.rst to eco-4.rst). On the release
-  layout, 4 hold buffers in F1 and F2 left 178 router violations after two passes. A control pass
-  of the router over the same layout with nothing changed gave 165 of them (M1 and M2 spacing
-  between the supply rails and the roots of the gated clock trees), so only 8 are the round's
-  own. The stage is scripted and off by default, so a hold miss found after routing cannot be
-  repaired there, and the ECO swaps thresholds only. No target depends on it.
+- Sign-off's drc check draws 52 of the die's 260 windows. Draws with other seeds on the 1.0
+  layout found `M6.W.3` at two short M6 pieces of the core_clk trunk, 64 nm tall, where the
+  trunk's double-width rule drops through V5 and V6 (runs/router-1.rst). Both releases carry them;
+  the default draw does not hold those windows. Rerouting the trunk under a rule whose M6 width is
+  not an even multiple of 32 nm would clear them, at some change of the trunk's delay.
+- The 1.1 route gave away margin at the ports: hold at FF 0.4 to 0.5 ps, hold in S at SS 2.1 ps,
+  F2 converter setup 1.2 ps (runs/release-1.1.rst). The wires of those paths are unchanged, but
+  extraction of the routed database reads another capacitance for 2,400 nets, the s_clk root among
+  them. The cause was not found.
 - F1 setup at SS keeps +7.6 ps. The rest of its margin is lost to skew between leaf clusters
   inside one unit (about 50 ps against the interpolator's sums and the lanes), which neither the
   tree nor useful skew takes out yet (runs/margin-1.rst).
 - The Liberty models carry no derate and one delay an arc, so chip hold at the block's ports must
-  be timed flat. Sign-off's hold at FF is +4.2 ps at the converter outputs and +4.3 ps at the
-  stream inputs, which the models read 5 to 8 ps better (runs/views-2.rst).
-- The constraints of every mode call `at_mean_arrival` from the sign-off command's SDC helpers,
-  so a chip session that reads the hand-off SDC needs that file or a reference pin of its own
-  (doc/integration.rst).
-- CI took 23 min 21 s beside an eight-thread build (design review row 25). It has not been timed
-  on an idle machine.
+  be timed flat. Sign-off's hold at FF is +3.8 ps at the stream inputs in 1.1 (+4.3 ps in 1.0),
+  which the models read better (runs/views-2.rst).
+- The hand-off SDCs are Tcl for OpenSTA (`get_property`); no other timer has read them.
+- CI has not been timed on an idle machine (design review row 25).
 - Mutants: 29 of 30 caught. The survivor inverts one input bit of an adder row in lane 2's
   parabola (rtl/awg_carry_save.sv, line 58). It changes no sample for any of the 65,536 phases,
   but the command could not prove it equivalent. It is listed with the other weaknesses of the
-  testbench in the comment block at the top of tb/awg_tb.sv.
+  testbench in the comment block at the top of tb/awg_tb.sv. A further draw with seed 4 on the 1.1
+  sources caught 25 of 30, below the bar, all five survivors in 1.0 code.
 
 ## Building
 
@@ -104,13 +130,16 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what CI uses and runs `make ci` |
-| `make ci` | model and tables, the mux bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` and the floorplan check |
+| `make ci` | model and tables, the mux bench, `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and `--only design,bench,mutants,coverage` for the 1.1 sources, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make bench`, `make mux-bench`, `make unit` | the testbench, the clock mux bench, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
 | `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
 | `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO (a cell round, off unless `ECO_CELL_MODES` names modes, then threshold swaps) |
-| `make signoff` | every stage from a clean checkout to the ECO's GDS, the hand-off views, then `signoff run signoff/awg.toml`, the own checks and the views' read-back; about three hours at eight threads (build-5: 2 h 16 min to the ECO's layout, 51 min for the rest) |
+| `make signoff` | every stage from a clean checkout to 1.0's GDS and the 1.1 ECO's, then for each release the hand-off views, `signoff run` (signoff/awg.toml, signoff/awg-1.1.toml), the own checks and the views' read-back; 1.0's sign-off and the ECO's stages run side by side. About four hours at eight threads (build-5: 2 h 16 min to 1.0's layout, 51 min for its sign-off) |
+| `make eco-source`, `make eco-bench` | the 1.1 sources (eco/*.patch on a copy of the tree in build/eco/src, and build/eco/design.json), and their testbench through the sign-off command |
+| `make eco-layout`, `make eco-start-check` | the 1.1 ECO on 1.0's layout: start copies checked against the 1.0 MANIFEST, patched synthesis, cone copy, route, fill, extraction, swaps, GDS and picture in build/eco |
+| `make eco-views`, `make signoff-1.1` | the 1.1 views in build/eco/views, and sign-off, own checks and read-back of the 1.1 layout as it stands |
 | `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the ECO's layout, and each of them on one bad input, which it must fail |
 
 Hand-off, from the signed-off layout:
@@ -119,7 +148,7 @@ Hand-off, from the signed-off layout:
 |---|---|
 | `make views` | build/views: the LEF abstract, Liberty models at SS, TT and FF (F1 and F2 arcs), and the layout's database, GDS, DEF, netlist, SPEF and the SDC of F1, F2 and S |
 | `make views-check`, `make views-faults` | the LEF and each Liberty read back in a small top with the port budgets of F1 and F2, and the same read-back on a LEF and a Liberty that each lack one pin, which it must fail |
-| `make handoff` | build/handoff: the routed database, GDS, views, netlist, SPEF, DEF and three-mode constraints, with a MANIFEST of SHA-256 sums |
+| `make handoff`, `make handoff-check`, `make handoff-faults` | build/handoff: the routed database, GDS, views, netlist, SPEF, DEF and the SDC of each mode and corner with its reference pins written in, with a MANIFEST of SHA-256 sums; the written SDCs' port slacks against the source constraints', and the same check on one changed reference pin, which it must fail. For 1.1 add `VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco HANDOFF=build/eco/handoff` |
 
 build/ should be a link to a folder outside the checkout (it holds databases of several hundred
 megabytes).
