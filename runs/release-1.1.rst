@@ -19,6 +19,50 @@ Two builds are recorded here:
   machine, and the checkout was then moved to 6c286e1, which changes no input of a 1.0 stage.
   Its results are in the section Clean build below.
 
+Function
+--------
+
+The change is in eco/counters-clear.patch: the counters of awg_core_cfg in the RTL, the model,
+the case generator and its cases, and one new testbench run, counters, which holds every case of
+the change:
+
+- 48 reads while both counters run (one underflow every 16 core cycles from a replayed half, and
+  one framing error a cycle from one-word blocks with s_clk at 2 GHz) add up to every event, 150
+  underflows and 2,401 framing errors, so no event of a read's own cycle is lost;
+- the last read returns non-zero counts and a read straight after it returns 0;
+- 65,635 framing errors read 0xFFFF, and 5 more after that read read 5;
+- a read during core reset answers ERROR, and the counts after it are read intact;
+- a read refused while a timed-out TABLE write is outstanding leaves the counts;
+- a timed-out read that completes late clears the counts and sets LATE_DONE;
+- a read whose request is up at hresetn completes inside the reset with LATE_DONE and CORE_BUSY
+  clear, and the first read after hresetn returns 0 although 3 framing errors had occurred.
+
+The counters run fails on 1.0's netlist (its reads add up to 3,561 underflows against 150), and
+the 1.0 runs segments, stream_reset and dead_clock, which read COUNTERS twice, now expect the
+counts since the last read. Bench times, seed 1, summed over the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Twelve runs
+     - counters
+   * - 1.1 RTL (sign-off's bench check)
+     - 5.4 s
+     - 1.75 s
+   * - Patched RTL's netlist (sign-off's gatesim binary)
+     - 34.2 s
+     - 12.3 s
+   * - 1.1 final netlist (sign-off's gatesim binary)
+     - 103.7 s
+     - 38.9 s
+
+The netlist times were taken while build-7 loaded the machine. The 40 s that the bench must keep
+to is the RTL's. Sign-off's mutant check at its default draw caught 29 of 30 and 20 of 20 control
+mutants on the 1.1 sources. Draws with seeds 1 to 5 put one mutant in the changed lines (seed 5,
+a bit of the clear value stuck at 1), which the segments run caught. Seed 4 caught 25 of 30, below
+the bar, with all five survivors in 1.0 code that the 1.0 bench leaves at the same draw.
+
 Start point
 -----------
 
@@ -160,6 +204,12 @@ Frozen figures, which signoff/awg-1.1.toml also holds as the ECO's targets:
 Ports, pins, pin order, outline, clock tree and placement are unchanged. The 273 rerouted nets
 take in the route's 170 and the nets that went with the 102 swept gates; the last one was not
 identified.
+
+The own checks (``make own-checks`` with the ECO's folders and the patched RTL) passed 8 of 8 on
+build-6's layout: all 16 chains shift (longest 360 flops), no control output is unknown after
+reset on the patched RTL or the 1.1 netlist, SLVT 7.11%, core_clk insertion delay 267.2 ps in F1
+and 265.2 ps in F2 at SS (1.0: 266.0 and 264.0) with 46.6 ps of skew over every sink, outline
+ratio 1.5002, and the clock mux bench's shortest phase 444.4 ps.
 
 Before and after
 ----------------

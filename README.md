@@ -38,9 +38,9 @@ Release 1.1 gave **SIGNOFF PASS** in build-6 (runs/release-1.1.rst): the ECO's s
 build-5's layout with the scripts of 6c286e1, and `signoff run signoff/awg-1.1.toml --record`
 with frozen, equiv and rtl judged (30 checks pass; the copy was not beside the locked limits, so
 lock had nothing to compare). The ECO added 123 cells, removed 102, resized and moved none, and
-rerouted 273 of 59,296 nets, with 0 router violations. The clean `make signoff` of both releases
-(build-7), `signoff run --release` on 1.1 and the own checks on the 1.1 layout are recorded in
-runs/release-1.1.rst as far as they had run. 1.1 is not tagged until they pass.
+rerouted 273 of 59,296 nets, with 0 router violations, and the own checks pass 8 of 8 on its
+layout. The clean `make signoff` of both releases (build-7) and `signoff run --release` on 1.1 are
+recorded in runs/release-1.1.rst as far as they had run. 1.1 is not tagged until they pass.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
@@ -49,7 +49,7 @@ limits, so they are estimates.
 |---|---|---|---|
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 |
-| core_clk phases at a mux switch | at least 444 ps | clock mux unchanged | 444.4 ps over 1,000 switches each way (own checks) |
+| core_clk phases at a mux switch | at least 444 ps | 444.4 ps over 1,000 switches each way (own checks) | 444.4 ps (own checks) |
 | Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 98.9% and 98.5% (twelve runs) | 29 of 30 / 20 of 20; 98.9% and 98.5% (eleven runs) |
 | Cells after synthesis | about 50,000 | 52,746 (the ECO copies only the changed cones: 123 cells added, 102 removed) | 52,189 with `EQ_TAPS` = 3 |
 | Starting utilization, outline | 54%, 3:2 | unchanged (frozen) | 54.3%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um (24,745 um2) |
@@ -58,7 +58,9 @@ limits, so they are estimates.
 | Hold at FF, F1 / F2 / S | no negative slack | +3.8 / +3.8 / +8.7 ps | +4.3 / +4.2 / +9.2 ps |
 | Hold at SS, S | no negative slack | +14.4 ps | +16.5 ps |
 | Converter port, F1: output setup at SS / hold at FF | no negative slack | +32.9 / +5.9 ps | +34.1 / +5.7 ps |
-| core_clk insertion delay and skew (sign-off's figures) | at most 350 ps, 80 ps (own clock check) | 335.4 ps, 169.0 ps | 335.4 ps, 168.3 ps |
+| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 267.2 / 265.2 ps (own clock check) | 266.0 / 264.0 ps (own clock check) |
+| core_clk skew, every sink, F1 and F2 | at most 80 ps | 46.6 ps (own clock check) | 46.6 ps (own clock check) |
+| SLVT share | at most 28% of cells | 7.11% (own checks) | 7.11% (own checks) |
 | Slew and capacitance, every mode and corner | Liberty limits | electrical check passes | worst 306.6 ps of 320, 17.1 fF of 23.0 |
 | Router violations | none | 0 (the ECO's route) | 0 |
 | DRC, LVS, antennas | clean | DRC passes on the 52 of 260 windows that the command drew (see Open); LVS passes; no antenna rules | the same |
@@ -66,8 +68,7 @@ limits, so they are estimates.
 | Power, workload in F1 at SS | | 86.2 mW | 86.2 mW |
 
 The F2 setup row gives the worst path of all, from `dac_valid_reg` to the converter port; the
-worst path inside the block follows it. Own-check figures of 1.0 (insertion delay 266.0 / 264.0 ps
-and skew 46.6 ps over every sink, SLVT 7.11%) are in runs/release-1.0.rst.
+worst path inside the block follows it. The own checks passed 8 of 8 on build-6's layout.
 
 Closed:
 
