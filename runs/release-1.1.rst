@@ -290,8 +290,20 @@ none. What the router leaves in the database that extraction reads is not known.
 Clean build
 -----------
 
-build-7 was running when this record was written. Its verdicts and the SHA-256 of its 9_eco
-database against build-6's are to be added here.
+build-7's ``make signoff`` started at 00:22. It ran 1.0's threshold-swap session again (the known
+rerun, same layout), then 1.0's sign-off beside the ECO's stages::
+
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: 8 passed, 0 failed
+   eco-start-check: start.odb is the release's awg_top.odb
+   eco-start-check: start.gds differs from the release's awg_top.gds in its record dates only
+   eco_route: router violations by pass: 145 14 4 1 1 0, 0 left, 28 min
+
+The lock check compared the locked limits there, and the record check passed against build-5's
+figures. The ECO's stages gave build-6's layout again: 9_eco.odb and 9_eco.def have the same
+SHA-256 (4dde4667... and 085a2aff...), the GDS the same body hash, and the SPEF differs in its
+``*DATE`` line only. The 1.1 part of the run (views, sign-off, own checks and read-back) had not
+ended when this record was written.
 
 Not checked
 -----------

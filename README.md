@@ -39,8 +39,10 @@ build-5's layout with the scripts of 6c286e1, and `signoff run signoff/awg-1.1.t
 with frozen, equiv and rtl judged (30 checks pass; the copy was not beside the locked limits, so
 lock had nothing to compare). The ECO added 123 cells, removed 102, resized and moved none, and
 rerouted 273 of 59,296 nets, with 0 router violations, and the own checks pass 8 of 8 on its
-layout. The clean `make signoff` of both releases (build-7) and `signoff run --release` on 1.1 are
-recorded in runs/release-1.1.rst as far as they had run. 1.1 is not tagged until they pass.
+layout. One `make signoff` of both releases from a clean checkout (build-7) gave SIGNOFF PASS for
+1.0 (31 checks, lock compared) with the own checks passing, and rebuilt build-6's 1.1 layout byte
+for byte. Its 1.1 sign-off and `signoff run --release` on 1.1 are recorded in
+runs/release-1.1.rst as far as they had run; 1.1 is not tagged until they pass.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
