@@ -305,6 +305,15 @@ SHA-256 (4dde4667... and 085a2aff...), the GDS the same body hash, and the SPEF 
 ``*DATE`` line only. The 1.1 part of the run (views, sign-off, own checks and read-back) had not
 ended when this record was written.
 
+Hand-off
+--------
+
+``make handoff-check VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco`` on build-6's layout wrote
+the SDC of each mode and corner with its reference pins and timed every port with it and with the
+source constraints: 9 of 9 match, largest difference 0.0000 ps (tolerance 0.001 ps), in 43 min at
+two jobs beside build-7. The LEF of 1.1 is 1.0's file unchanged; its Liberty models differ from
+1.0's by a few tenths of a picosecond in the port arcs.
+
 Not checked
 -----------
 
