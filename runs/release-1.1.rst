@@ -302,8 +302,22 @@ rerun, same layout), then 1.0's sign-off beside the ECO's stages::
 The lock check compared the locked limits there, and the record check passed against build-5's
 figures. The ECO's stages gave build-6's layout again: 9_eco.odb and 9_eco.def have the same
 SHA-256 (4dde4667... and 085a2aff...), the GDS the same body hash, and the SPEF differs in its
-``*DATE`` line only. The 1.1 part of the run (views, sign-off, own checks and read-back) had not
-ended when this record was written.
+``*DATE`` line only. The 1.1 views were the committed ones, and the 1.1 sign-off gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 234 s
+   PASS  frozen       7 of 7 items passed, 346 s
+   PASS  rtl          7 of 7 items passed, 1113 s
+   PASS  drc          3 of 3 items passed, 1226 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 288 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS awg-1.1: 32 passed; not applicable: antenna, levels
+
+The goals include the ECO's own targets (cells added, removed, resized and moved, nets rerouted),
+and the record check held the figures to build-6's rows in runs/signoff.csv. The own checks and
+the read-back of the 1.1 views had not ended when this part was written.
 
 Hand-off
 --------

@@ -34,15 +34,17 @@ Release 1.0 is **signed off** (build-5, runs/release-1.0.rst): one `make signoff
 checkout of 6dc6b17 gave SIGNOFF PASS with the own checks passing, and `signoff run --release`
 passed.
 
-Release 1.1 gave **SIGNOFF PASS** in build-6 (runs/release-1.1.rst): the ECO's stages on
+Release 1.1 gave SIGNOFF PASS first in build-6 (runs/release-1.1.rst): the ECO's stages on
 build-5's layout with the scripts of 6c286e1, and `signoff run signoff/awg-1.1.toml --record`
 with frozen, equiv and rtl judged (30 checks pass; the copy was not beside the locked limits, so
 lock had nothing to compare). The ECO added 123 cells, removed 102, resized and moved none, and
 rerouted 273 of 59,296 nets, with 0 router violations, and the own checks pass 8 of 8 on its
 layout. One `make signoff` of both releases from a clean checkout (build-7) gave SIGNOFF PASS for
-1.0 (31 checks, lock compared) with the own checks passing, and rebuilt build-6's 1.1 layout byte
-for byte. Its 1.1 sign-off and `signoff run --release` on 1.1 are recorded in
-runs/release-1.1.rst as far as they had run; 1.1 is not tagged until they pass.
+1.0 (31 checks, lock compared) with the own checks passing, rebuilt build-6's 1.1 layout byte for
+byte, and gave **SIGNOFF PASS awg-1.1: 32 passed** (lock, frozen, equiv, rtl, the ECO's targets
+and the record against build-6's figures among them). Its own checks and read-back on 1.1 and
+`signoff run --release` on 1.1 are recorded in runs/release-1.1.rst as far as they had run; 1.1 is
+not tagged until they pass.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
