@@ -316,8 +316,14 @@ SHA-256 (4dde4667... and 085a2aff...), the GDS the same body hash, and the SPEF 
    SIGNOFF PASS awg-1.1: 32 passed; not applicable: antenna, levels
 
 The goals include the ECO's own targets (cells added, removed, resized and moved, nets rerouted),
-and the record check held the figures to build-6's rows in runs/signoff.csv. The own checks and
-the read-back of the 1.1 views had not ended when this part was written.
+and the record check held the figures to build-6's rows in runs/signoff.csv. The own checks then
+passed 8 of 8 on the 1.1 layout and the 1.1 views read back in F1 and F2 at SS, TT and FF. The
+whole ``make signoff`` took 90 min and exited 0::
+
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: 8 passed, 0 failed
+   SIGNOFF PASS awg-1.1: 32 passed; not applicable: antenna, levels
+   own-checks: 8 passed, 0 failed
 
 Hand-off
 --------

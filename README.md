@@ -42,9 +42,9 @@ rerouted 273 of 59,296 nets, with 0 router violations, and the own checks pass 8
 layout. One `make signoff` of both releases from a clean checkout (build-7) gave SIGNOFF PASS for
 1.0 (31 checks, lock compared) with the own checks passing, rebuilt build-6's 1.1 layout byte for
 byte, and gave **SIGNOFF PASS awg-1.1: 32 passed** (lock, frozen, equiv, rtl, the ECO's targets
-and the record against build-6's figures among them). Its own checks and read-back on 1.1 and
-`signoff run --release` on 1.1 are recorded in runs/release-1.1.rst as far as they had run; 1.1 is
-not tagged until they pass.
+and the record against build-6's figures among them), with the own checks passing 8 of 8 and the
+views read back for each release, in 90 min. `signoff run --release` on 1.1 is recorded in
+runs/release-1.1.rst as far as it had run; 1.1 is not tagged until it passes.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
