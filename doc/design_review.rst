@@ -270,8 +270,9 @@ is made.
        as failed.
      - ``make ci`` with one step that does not exist reports ``ci: 1 passed, 1 failed``. A full
        ``.ci/run`` at 6dc6b17 with an empty HOME took 23 min 21 s (8 of 8 steps passed) beside an
-       eight-thread build, with the flow lane the longer of the two (global placement 12 min). It
-       has not been timed on an idle machine.
+       eight-thread build, with the flow lane the longer of the two (global placement 12 min). With
+       the third lane for the 1.1 sources, a full ``.ci/run`` in a fresh clone of aaa4902 with an
+       empty HOME on an otherwise idle machine took 17 min 30 s (1,050 s, 10 of 10 steps passed).
    * - 26
      - The flow's scan-mode session gave no clock edge to the 940 registers behind clock gates,
        because OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so its

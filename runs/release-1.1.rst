@@ -325,6 +325,18 @@ whole ``make signoff`` took 90 min and exited 0::
    SIGNOFF PASS awg-1.1: 32 passed; not applicable: antenna, levels
    own-checks: 8 passed, 0 failed
 
+Release run
+-----------
+
+``signoff run signoff/awg-1.1.toml --release -j 6`` on build-7's layout, beside the locked limits,
+ran beside the end of build-7 and took 39 min::
+
+   PASS  faults       7 of 7 items passed, 462 s
+   SIGNOFF PASS awg-1.1: 32 passed; not applicable: antenna, levels
+
+The faults check planted the release-only fault too (a scan flop whose enable is stuck), and the
+own scan shift on the 1.1 netlist caught it.
+
 Hand-off
 --------
 
@@ -333,6 +345,13 @@ the SDC of each mode and corner with its reference pins and timed every port wit
 source constraints: 9 of 9 match, largest difference 0.0000 ps (tolerance 0.001 ps), in 43 min at
 two jobs beside build-7. The LEF of 1.1 is 1.0's file unchanged; its Liberty models differ from
 1.0's by a few tenths of a picosecond in the port arcs.
+
+CI
+--
+
+A full ``.ci/run`` in a fresh clone of aaa4902 with an empty HOME, on a machine with nothing else
+running, took 1,050 s (17 min 30 s): 10 of 10 steps passed, the 1.1 lane (the patched copy's
+design, bench, mutants and coverage) among them.
 
 Not checked
 -----------

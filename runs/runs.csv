@@ -59,3 +59,5 @@ eco-6-1v1,2026-12-21,6c286e1,eco,7.6,0.0,3.8,,0,,"build-6: fill, extraction and 
 signoff-build6,2026-12-21,6c286e1,signoff,7.6,0.0,3.8,0,0,13794,"build-6, release 1.1: signoff run signoff/awg-1.1.toml --record: SIGNOFF PASS, 30 checks, frozen (123 added, 102 removed, 0 resized, 0 moved, 273 nets rerouted), equiv and rtl judged; lock had nothing to compare in the copy"
 eco-6-control,2026-12-21,6c286e1,eco,,,,,170,,"one router pass over build-6's 9_eco with the tree rules kept: 170, of which 165 of the 1.0 kind and 5 between new wires and root nets on M3 to M5; 62 min at 4 threads"
 signoff-build7,2026-12-22,6c286e1,signoff,7.6,0.0,3.8,0,0,13794,"build-7, one make signoff from a clean checkout (1.0 stages built at 1e5ca2b): 1.0 SIGNOFF PASS 31 checks with lock, own checks 8 of 8; 1.1 layout identical to build-6 (odb and DEF SHA-256); SIGNOFF PASS awg-1.1 32 checks with lock, frozen, equiv, rtl, goals and record"
+release-1.1,2026-12-22,6c286e1,release,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.1.toml --release on build-7's 1.1 layout: SIGNOFF PASS, 32 checks, faults 7 of 7 with the release-only fault; 39 min at 6 jobs"
+ci-idle-1,2026-12-22,aaa4902,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on an idle machine: 1050 s, 10 of 10 steps passed (three lanes)"

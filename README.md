@@ -43,13 +43,14 @@ layout. One `make signoff` of both releases from a clean checkout (build-7) gave
 1.0 (31 checks, lock compared) with the own checks passing, rebuilt build-6's 1.1 layout byte for
 byte, and gave **SIGNOFF PASS awg-1.1: 32 passed** (lock, frozen, equiv, rtl, the ECO's targets
 and the record against build-6's figures among them), with the own checks passing 8 of 8 and the
-views read back for each release, in 90 min. `signoff run --release` on 1.1 is recorded in
-runs/release-1.1.rst as far as it had run; 1.1 is not tagged until it passes.
+views read back for each release, in 90 min. `signoff run --release` on the same 1.1 layout gave
+SIGNOFF PASS (32 checks, the release-only fault caught). Release 1.1 is **signed off** and tagged
+`v1.1`; the commits after 6c286e1 up to the tag change records and documents only.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
 
-| Target (specification) | Limit | 1.1: build-6, 6c286e1 | 1.0: build-5, 6dc6b17 |
+| Target (specification) | Limit | 1.1: build-6 and build-7, 6c286e1 | 1.0: build-5, 6dc6b17 |
 |---|---|---|---|
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 |
@@ -119,7 +120,6 @@ Open:
   be timed flat. Sign-off's hold at FF is +3.8 ps at the stream inputs in 1.1 (+4.3 ps in 1.0),
   which the models read better (runs/views-2.rst).
 - The hand-off SDCs are Tcl for OpenSTA (`get_property`); no other timer has read them.
-- CI has not been timed on an idle machine (design review row 25).
 - Mutants: 29 of 30 caught. The survivor inverts one input bit of an adder row in lane 2's
   parabola (rtl/awg_carry_save.sv, line 58). It changes no sample for any of the 65,536 phases,
   but the command could not prove it equivalent. It is listed with the other weaknesses of the
@@ -134,7 +134,7 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci` |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 17 min 30 s on an idle machine (10 steps, at aaa4902) |
 | `make ci` | model and tables, the mux bench, `signoff run --only lock,design,bench,mutants,coverage` for 1.0 and `--only design,bench,mutants,coverage` for the 1.1 sources, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make bench`, `make mux-bench`, `make unit` | the testbench, the clock mux bench, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
