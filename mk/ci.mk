@@ -1,17 +1,18 @@
 # CONTINUOUS INTEGRATION
 # Each step must pass; the last line counts them in the form that CI reads.
-# The function checks of 1.0 and of the 1.1 sources and the placement flow
-# share no files, so they run as three lanes side by side, each step of a
-# lane in order, and each lane's output is printed once it ends.
+# The function checks of 1.0, those of the 1.1 and 1.2 sources, and the
+# placement flow share no files, so they run as three lanes side by side,
+# each step of a lane in order, and each lane's output is printed once it
+# ends.
 
 CI_FUNCTION_STEPS := tables-check model-check bench-cases-check mux-bench signoff-function
-CI_ECO_STEPS := eco-source eco-function
+CI_ECO_STEPS := eco-source eco-function trunk-source trunk-function
 CI_FLOW_STEPS := flow-gpl early check-floorplan
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS)
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-lane signoff-function eco-function
+.PHONY: ci ci-lane signoff-function eco-function trunk-function
 ci:
 	@mkdir -p $(CI_DIR); \
 	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FUNCTION_STEPS)" > $(CI_DIR)/function.log 2>&1 & function=$$!; \
@@ -37,11 +38,17 @@ signoff-function:
 
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-# The 1.1 configuration reads the patched copy that eco-source writes.
+# The 1.1 configuration reads the patched copy that eco-source writes, and
+# the 1.2 configuration the copy with the test patch. The RTL of the two is
+# the same, so mutants and coverage run on the 1.2 bench only.
 eco-function:
 	signoff run signoff/awg-1.1.toml --only $(ECO_FUNCTION_CHECKS) -j $(CI_ECO_JOBS) --out $(BUILD)/signoff/eco-function
 
-ECO_FUNCTION_CHECKS ?= design,bench,mutants,coverage
+trunk-function:
+	signoff run signoff/awg-1.2.toml --only $(TRUNK_FUNCTION_CHECKS) -j $(CI_ECO_JOBS) --out $(BUILD)/signoff/trunk-function
+
+ECO_FUNCTION_CHECKS ?= design,bench
+TRUNK_FUNCTION_CHECKS ?= design,bench,mutants,coverage
 CI_ECO_JOBS ?= 4
 
 .PHONY: tables-check

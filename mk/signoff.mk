@@ -8,19 +8,22 @@
 # Another layout is judged with, for example, make signoff-only
 # SIGNOFF_STAGE=6_final.
 #
-# Release 1.1 is a functional ECO on release 1.0's final layout, so the same
-# target then makes the ECO's layout and signs it off with its own
-# configuration. The 1.0 sign-off and the ECO's layout stages read the same
-# database and run side by side.
+# Release 1.1 is a functional ECO on release 1.0's final layout, and release
+# 1.2 a metal-only change on 1.1's, so the same target then makes each
+# change's layout and signs it off with its own configuration. Each release's
+# sign-off runs beside the next change's layout stages, which read the same
+# database.
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STAGE ?= 7_eco
 
-.PHONY: signoff signoff-only signoff-1.0 signoff-1.1 eco-views eco-views-check eco-signoff-only
-signoff: eco ## the whole flow to GDS and the ECO, then sign-off, the own checks and the hand-off views, for 1.0 and for the 1.1 ECO
+.PHONY: signoff signoff-only signoff-1.0 signoff-1.1 signoff-1.2 eco-views eco-views-check eco-signoff-only \
+  trunk-views trunk-views-check trunk-signoff-only
+signoff: eco ## the whole flow to GDS and both ECOs, then sign-off, the own checks and the hand-off views, for 1.0, 1.1 and 1.2
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -Otarget signoff-1.0 eco-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory -j2 -Otarget signoff-1.1 trunk-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0: ## views, sign-off, own checks and view read-back of the 1.0 layout as it stands
@@ -61,4 +64,33 @@ eco-signoff-only: eco-source
 	@status=0; \
 	signoff run signoff/awg-1.1.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARS) || status=1; \
+	exit $$status
+
+# RELEASE 1.2
+# The trunk change keeps the 1.1 RTL, and its bench carries the tests of the
+# test-only patch. The width check stands beside the own checks, because
+# sign-off's routing check does not judge the technology's width table.
+TRUNK_STAGE ?= 11_trunk
+TRUNK_VIEW_VARS = VIEWS=$(BUILD)/trunk/views VIEW_STAGE=$(BUILD)/trunk/$(TRUNK_STAGE) SIGNOFF_REPORTS=$(BUILD)/signoff/awg-1.2
+TRUNK_OWN_VARS = OWN_DIR=$(BUILD)/trunk/ownchecks OWN_FLOW_DIR=$(BUILD)/trunk OWN_STAGE=$(TRUNK_STAGE) \
+  OWN_FLOORPLAN_DB=$(BUILD)/flow/scan_swap.odb RTL_FILES="$(TRUNK_RTL_FILES)"
+
+signoff-1.2: ## views, sign-off, own checks and view read-back of the 1.2 trunk layout as it stands
+	@status=0; \
+	$(MAKE) --no-print-directory trunk-views || status=1; \
+	$(MAKE) --no-print-directory trunk-signoff-only || status=1; \
+	$(MAKE) --no-print-directory trunk-views-check || status=1; \
+	exit $$status
+
+trunk-views: trunk-source
+	$(MAKE) --no-print-directory views $(TRUNK_VIEW_VARS)
+
+trunk-views-check: trunk-source
+	$(MAKE) --no-print-directory views-check $(TRUNK_VIEW_VARS)
+
+trunk-signoff-only: trunk-source
+	@status=0; \
+	signoff run signoff/awg-1.2.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(TRUNK_OWN_VARS) || status=1; \
+	$(MAKE) --no-print-directory trunk-widths || status=1; \
 	exit $$status
