@@ -243,7 +243,8 @@ AHB-Lite port
 =============
 
 The register file is an AHB-Lite slave on hclk. A transfer is taken in its address phase when
-``hsel``, ``hready`` and ``htrans[1]`` are all high.
+``hsel``, ``hready`` and ``htrans[1]`` are all high. A write takes ``hwdata`` at the rising hclk
+edge that ends its data phase.
 
 * Only word accesses are legal (``hsize`` = 3'b010, ``haddr[1:0]`` = 0). Any other size or
   alignment answers ERROR with no effect.

@@ -441,7 +441,8 @@ select in hclk means firmware can still move it when the selected PLL has died.
 
 Each clock has a stopped-clock detector clocked by the other clock. The watched clock toggles a
 flop, and if the watcher sees no change for 16 of its own cycles the watched clock is reported
-stopped (``clk_a_stopped``, ``clk_b_stopped``). The enable chain of a stopped clock is then
+stopped (``clk_a_stopped``, ``clk_b_stopped``). After the init, a clock that does not run is
+reported stopped at the 16th edge of the other clock. The enable chain of a stopped clock is then
 cleared asynchronously, which is safe because that clock is not running, so a switch away from a
 dead PLL completes. The flag clears once the clock toggles again. The mux's enable flops are
 initialised only by the init, synchronously at the falling edge of their own clock, or
@@ -905,6 +906,36 @@ flops, which leaves the flops 20 to 45 ps of the 80 ps skew. The stage that driv
 inputs pays for the early clock (889 - 27 - 118 - 50 - 60 = 634 ps for about 100 um of wire and
 buffers), and the read stage gains the same amount. The SRAM hold and setup of 50 ps are from
 the typical-only view, so this is an estimate.
+
+Trunk rule
+----------
+
+The trunk carries core_clk from its driver beside the mux to the two root buffers, 79 um on M6
+and M7. Release 1.0 drew it 64 nm wide, twice the 32 nm minimum of those layers. The kit forbids
+a width that is an even multiple of the minimum on M4 to M7 (``M6.W.3``, ``M7.W.3``), and the
+technology LEF's width table for M6 and M7 holds only 32, 160, 288, 416 and 544 nm. From release
+1.2 the trunk is drawn at the default 32 nm with the doubled spacing of 64 nm kept (rule
+``clock_trunk_default_width``). flow/cts.tcl still holds the 1.0 rule, so a derivative that builds
+the tree again must take this one.
+
+We chose the width from the trunk's delay:
+
+* At 32 nm, M6 and M7 carry 11.9 and 12.5 ohm/um in the extraction rules, so the trunk is about
+  0.96 kohm. A 64 nm wire would have about half of that.
+* The trunk's wire holds about 8 fF and each root buffer (BUFx24) 2.3 fF. The Elmore delay to
+  the far root is therefore at most about 9 ps at 32 nm, against 4 ps at 64 nm.
+* The extraction rules give each layer one resistance per unit length whatever the width, so
+  releases 1.0 and 1.1 were already timed with the 32 nm resistance. The extracted trunk delay
+  (driver output to root buffer input, F1 at SS) is 7.5 ps in 1.1 and 7.8 ps in 1.2, where the
+  route is 1.3 um longer.
+* The largest change that the narrow trunk can bring is a few ps of insertion delay, against 82 ps
+  of room under the 350 ps limit and 33 ps of F1 converter output setup slack. A later core_clk
+  costs the converter outputs setup slack and the dac_sync input hold slack, and gives the same
+  back as output hold and input setup.
+
+A 160 nm trunk would cut the resistance to a fifth, but it needs the tracks beside it free and
+the delay does not call for it. Within two pitches of the 1.1 trunk, 1 of the 24 M6 and M7 tracks
+along it is used.
 
 Converter port
 --------------

@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STAGE ?= 7_eco
 
 .PHONY: signoff signoff-only signoff-1.0 signoff-1.1 signoff-1.2 eco-views eco-views-check eco-signoff-only \
-  trunk-views trunk-views-check trunk-signoff-only
+  trunk-views trunk-views-check trunk-signoff-only trunk-own-checks trunk-handoff-check
 signoff: eco ## the whole flow to GDS and both ECOs, then sign-off, the own checks and the hand-off views, for 1.0, 1.1 and 1.2
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -Otarget signoff-1.0 eco-layout || status=1; \
@@ -91,6 +91,14 @@ trunk-views-check: trunk-source
 trunk-signoff-only: trunk-source
 	@status=0; \
 	signoff run signoff/awg-1.2.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory trunk-own-checks || status=1; \
+	exit $$status
+
+trunk-own-checks: trunk-source ## the own checks and the width check on the 1.2 layout
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(TRUNK_OWN_VARS) || status=1; \
 	$(MAKE) --no-print-directory trunk-widths || status=1; \
 	exit $$status
+
+trunk-handoff-check: trunk-views ## the resolved SDCs of the 1.2 layout, each port's slacks against the source constraints'
+	$(MAKE) --no-print-directory handoff-check $(TRUNK_VIEW_VARS)

@@ -93,10 +93,10 @@ trunk-tracks: $(TRUNK)/start.odb $(TRUNK)/11_trunk.odb ## M6 and M7 tracks withi
 # Sign-off's routing check passes wires that the technology's width table
 # does not hold, and its drc draws a fifth of the die's windows, so the
 # widths on M4 to M7 are judged over the whole die here.
-TRUNK_WIDTHS_DEF ?= $(TRUNK)/11_trunk.def
-
-trunk-widths: $(TRUNK_WIDTHS_DEF) ## widths of every wire on M4 to M7 of the 1.2 layout against the width table and the W.3 rules
-	$(PYTHON) scripts/check_wire_widths.py $< $(TECH_LEF)
+# The target reads the DEF as it stands and never makes it, so that a fault
+# planted in the DEF is judged.
+trunk-widths: ## widths of every wire on M4 to M7 of the 1.2 layout against the width table and the W.3 rules
+	$(PYTHON) scripts/check_wire_widths.py $(TRUNK)/11_trunk.def $(TECH_LEF)
 
 # One router pass over the final layout with every tree rule kept, as the
 # tree builder wrote them, counted beside the 1.1 layout's.

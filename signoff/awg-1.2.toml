@@ -203,10 +203,10 @@ fails = "bench:run/test=counters"
 
 [[fault]]
 name = "trunk_double_width"
-build = "make trunk-start"
-command = "make trunk-widths TRUNK_WIDTHS_DEF=build/trunk/start.def"
+build = "cp build/trunk/start.def build/trunk/11_trunk.def"
+command = "make trunk-widths"
 says = "wire widths: FAIL"
-needs = ["build/trunk/start.def"]
+needs = ["build/trunk/11_trunk.def", "build/trunk/start.def"]
 
 [[fault]]
 name = "scan_link_cut"
