@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before any design work by engineers who had no part in it and worked only
 from the requirements and the plan. Each row below is a fault they showed with a concrete case,
-the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 39 are
+the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 44 are
 cases found later, in the design and its builds, which had the same treatment and are built into
 the specification.
 
@@ -391,16 +391,59 @@ is made.
    * - 38
      - Sign-off's drc draws 52 of the die's 260 windows. Two further draws on the 1.0 layout found
        ``M6.W.3`` at two short M6 pieces of the core_clk trunk, 64 nm tall, where the trunk rule's
-       double width drops through V5 and V6. The default draw does not hold them.
-     - moderate
-     - None yet. Rerouting the trunk under a rule whose M6 width is no even multiple of 32 nm
-       would clear them, at some change of the trunk's delay.
-     - Not covered. Listed open in the README.
+       double width drops through V5 and V6. The default draw does not hold them. Every trunk
+       shape at that width, 77 um on M6 and M7, is outside the LEF's width table, so a full DRC
+       stops on the 1.0 and 1.1 GDS.
+     - serious
+     - Release 1.2 routes the trunk again at the default width with the doubled spacing kept
+       (doc/plan.rst, Trunk rule), as a metal-only change on 1.1's layout.
+     - ``make trunk-widths`` over the whole die fails on 1.1 and passes on 1.2, and drc draws
+       over every trunk window (runs/release-1.2.rst).
    * - 39
      - The 1.1 route leaves the wires of the nets outside the patch as they were, but extraction
        of the routed database gives another capacitance for 2,400 nets, and the ports lose 0.4 to
        2.1 ps of hold and 1.2 ps of F2 converter setup against 1.0.
      - minor
-     - None yet. Every mode and corner still passes. The cause inside the route session was not
-       found (runs/release-1.1.rst).
-     - Not covered. Listed open in the README.
+     - The patch gave test_mode one more pin, so the route made that 236 um net anew across the
+       die, and every changed net lies within 5 um of a rerouted wire. 1.1 stays as released, and
+       the margin stays given away. Every mode and corner still passes.
+     - runs/release-1.2.rst: DEF round trips extract unchanged, and 1.2's route, which reroutes
+       core_clk alone, leaves 58,866 of 59,295 nets' parasitics exactly as they were.
+   * - 40
+     - A [frozen] layers list of M1 to M4 fails on the trunk's own via stacks and pin paths, since
+       core_clk's driver and loads have pins on M1 and the new rule relabels its paths.
+     - serious
+     - signoff/awg-1.2.toml lists every routing layer, M1 to M7, and excepts core_clk with its
+       reason.
+     - The 1.2 sign-off: frozen judged, 17 of 17, every layer unchanged outside core_clk.
+   * - 41
+     - The record check of a new configuration finds no row of its name in runs/signoff.csv, and
+       ``--record`` cannot be given with ``--release``.
+     - serious
+     - As for 1.1: one ``--record`` run on the 1.2 layout and its rows committed first, then the
+       clean ``make signoff``, then ``--release``.
+     - runs/release-1.2.rst, build-8 and build-9.
+   * - 42
+     - New tests in eco/*.patch would change the 1.1 sources that signoff/awg-1.1.toml reads, and
+       with them 1.1's bench, mutants, coverage and record.
+     - moderate
+     - The 1.2 tests are eco/trunk/bench-tests.patch, outside that wildcard. ``make
+       trunk-source`` applies it to a further copy in build/trunk/src with its own design
+       description, which signoff/awg-1.2.toml reads.
+     - 1.1's sign-off in build-9, record included, and the seed-4 mutant draw on the 1.2 sources.
+   * - 43
+     - The 1.1 record gives only eight digits of its database's and DEF's SHA-256, and no GDS body
+       hash, so 1.2's start cannot be held to 1.1's hand-off.
+     - moderate
+     - eco/trunk/release-1.1.MANIFEST holds the full sums of build-7's 1.1 layout and views, which
+       match the recorded prefixes, and eco/trunk/release-1.1.gds-body.sha256 its GDS body hash.
+     - ``make trunk-start-check``, which fails on a GDS with one byte changed.
+   * - 44
+     - A 96 nm trunk is not in the width table either, and beside a wire over 33 nm the LEF asks 72
+       nm of spacing, so it would push neighbours off their tracks.
+     - serious
+     - The default width, 32 nm, with the doubled spacing kept, since the trunk's delay does not
+       need more (doc/plan.rst, Trunk rule).
+     - The trunk's delay and the converter port's slacks before and after, and ``make
+       trunk-tracks``: 1 of the 24 tracks within two pitches of the trunk used, on 1.1 and on 1.2
+       (runs/release-1.2.rst).

@@ -22,6 +22,17 @@ and ``make handoff VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco HANDOFF=buil
 collects its hand-off. The figures below are those of 1.0 unless they say otherwise, and
 runs/release-1.1.rst gives 1.1's beside them.
 
+The GDS of 1.0 and of 1.1 breaks a kit rule: the core_clk trunk is drawn 64 nm wide on M6 and M7,
+twice the layers' minimum, which the kit's deck forbids (``M6.W.3``, ``M7.W.3``) and the
+technology's width table does not hold. Sign-off's drc draws a fifth of the die and missed it, so
+a chip's full DRC stops on those two GDS files. Release 1.2 clears it. It routes the trunk again
+at 32 nm with the doubled spacing kept, as a metal-only change on 1.1's layout, with the same
+cells, pins, logic and function as 1.1. Its Liberty models are in views/1.2/ (``make
+trunk-views`` from build/trunk/11_trunk), and its LEF is the same file as before. flow/cts.tcl
+stays the 1.0 script with the 64 nm rule, so a derivative that builds the clock tree again must
+take 1.2's rule (doc/plan.rst, Trunk rule). runs/release-1.2.rst gives 1.2's figures beside 1.0's
+and 1.1's.
+
 Hand-off views
 ==============
 
