@@ -61,3 +61,7 @@ eco-6-control,2026-12-21,6c286e1,eco,,,,,170,,"one router pass over build-6's 9_
 signoff-build7,2026-12-22,6c286e1,signoff,7.6,0.0,3.8,0,0,13794,"build-7, one make signoff from a clean checkout (1.0 stages built at 1e5ca2b): 1.0 SIGNOFF PASS 31 checks with lock, own checks 8 of 8; 1.1 layout identical to build-6 (odb and DEF SHA-256); SIGNOFF PASS awg-1.1 32 checks with lock, frozen, equiv, rtl, goals and record"
 release-1.1,2026-12-22,6c286e1,release,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.1.toml --release on build-7's 1.1 layout: SIGNOFF PASS, 32 checks, faults 7 of 7 with the release-only fault; 39 min at 6 jobs"
 ci-idle-1,2026-12-22,aaa4902,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on an idle machine: 1050 s, 10 of 10 steps passed (three lanes)"
+trunk-8-route,2026-12-22,cfc30f0,eco,,,,0,0,,"build-8: make trunk-layout on build-7's 1.1 layout, core_clk under clock_trunk_default_width (32 nm, 64 nm spacing on M6 and M7): router violations by pass 0, one net rerouted, 20 min at 8 threads; width check passes over the whole die"
+trunk-8-control,2026-12-22,cfc30f0,eco,,,,,170,,"one router pass over build-8's 11_trunk with the tree rules kept: 170, the same markers as on 1.1, none on core_clk; 52 min at 6 threads"
+record-1.2,2026-12-22,cfc30f0,signoff,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.2.toml --record on build-8: 30 passed, frozen judged 17 of 17 (every layer M1 to M7 unchanged outside core_clk), faults failed on the width fault as first written; rewritten at 51d261d, faults 7 of 7"
+drc-draws-1.2,2026-12-22,51d261d,signoff,,,,,,,"drc seeds 1, 3, 17, 21 on 1.1: M6.W.3 at the trunk's two short M6 pieces only; seeds 1, 27 on 1.2: pass, every window of the trunk's old and new wires held; 20 to 29 min each at 3 jobs"

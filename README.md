@@ -75,7 +75,7 @@ limits, so they are estimates.
 | Slew and capacitance, every mode and corner | Liberty limits | worst 306.6 ps of 320, 17.1 fF of 23.0 | electrical check passes | worst 306.6 ps of 320, 17.1 fF of 23.0 |
 | Router violations | none | 0 (the trunk's route, first pass) | 0 (the ECO's route) | 0 |
 | Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass (`make trunk-widths`) | 6 core_clk shapes, 77.2 um at 64 nm | the same as 1.1 |
-| DRC, LVS, antennas | clean | DRC passes on the default draw; LVS passes; no antenna rules | DRC passes on the default draw; the trunk windows fail `M6.W.3` (runs/release-1.2.rst); LVS passes | the same as 1.1 |
+| DRC, LVS, antennas | clean | DRC passes on the default draw and on seeds 1 and 27, which hold every window of the trunk's old and new wires; LVS passes; no antenna rules | DRC passes on the default draw; seeds 1, 3, 17 and 21 fail `M6.W.3` at the trunk (runs/release-1.2.rst); LVS passes | the same as 1.1 |
 | IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV; 0.95% (VDD) |
 | Power, workload in F1 at SS | | 86.2 mW | 86.2 mW | 86.2 mW |
 
@@ -171,7 +171,7 @@ Hand-off, from the signed-off layout:
 |---|---|
 | `make views` | build/views: the LEF abstract, Liberty models at SS, TT and FF (F1 and F2 arcs), and the layout's database, GDS, DEF, netlist, SPEF and the SDC of F1, F2 and S |
 | `make views-check`, `make views-faults` | the LEF and each Liberty read back in a small top with the port budgets of F1 and F2, and the same read-back on a LEF and a Liberty that each lack one pin, which it must fail |
-| `make handoff`, `make handoff-check`, `make handoff-faults` | build/handoff: the routed database, GDS, views, netlist, SPEF, DEF and the SDC of each mode and corner with its reference pins written in, with a MANIFEST of SHA-256 sums; the written SDCs' port slacks against the source constraints', and the same check on one changed reference pin, which it must fail. For 1.1 add `VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco HANDOFF=build/eco/handoff` |
+| `make handoff`, `make handoff-check`, `make handoff-faults` | build/handoff: the routed database, GDS, views, netlist, SPEF, DEF and the SDC of each mode and corner with its reference pins written in, with a MANIFEST of SHA-256 sums; the written SDCs' port slacks against the source constraints', and the same check on one changed reference pin, which it must fail. For 1.1 add `VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco HANDOFF=build/eco/handoff`, for 1.2 `VIEWS=build/trunk/views VIEW_STAGE=build/trunk/11_trunk HANDOFF=build/trunk/handoff` |
 
 build/ should be a link to a folder outside the checkout (it holds databases of several hundred
 megabytes).
