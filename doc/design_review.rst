@@ -328,7 +328,7 @@ is made.
      - Without a design description of its own, sign-off's rtl, bench, gatesim, coverage and
        mutants would judge the 1.1 layout against the 1.0 RTL and never run the new tests.
      - serious
-     - ``make eco-source`` applies eco/*.patch to a copy of the tree in build/eco/src and writes
+     - ``make eco-source`` applies ``eco/*.patch`` to a copy of the tree in build/eco/src and writes
        build/eco/design.json with the copy's paths, which signoff/awg-1.1.toml reads, together
        with the patched RTL's netlist as files.synth.
      - The 1.1 sign-off run: twelve bench runs on the patched RTL and both netlists, and equiv
@@ -424,7 +424,7 @@ is made.
        clean ``make signoff``, then ``--release``.
      - runs/release-1.2.rst, build-8 and build-9.
    * - 42
-     - New tests in eco/*.patch would change the 1.1 sources that signoff/awg-1.1.toml reads, and
+     - New tests in ``eco/*.patch`` would change the 1.1 sources that signoff/awg-1.1.toml reads, and
        with them 1.1's bench, mutants, coverage and record.
      - moderate
      - The 1.2 tests are eco/trunk/bench-tests.patch, outside that wildcard. ``make

@@ -114,6 +114,12 @@ Closed:
   outside 500 nm of the trunk, and [frozen] judged on every routing layer (runs/release-1.2.rst).
   The cause of 1.1's parasitic change is known: the patch gave test_mode a pin, and the ECO's
   route made that 236 um net anew across the die.
+- A width check of the project's own (scripts/check_wire_widths.py, `make trunk-widths`). Sign-off's
+  routing check passed the 64 nm trunk, which the technology's width table does not hold, and
+  its drc draws a fifth of the die, so nothing in sign-off judged those widths over the whole die.
+  The script holds every wire and patch shape on M4 to M7 to the width table and to the W.3 rule
+  (no even multiple of the layer's minimum). It fails on 1.1's DEF and passes on 1.2's, and
+  sign-off's faults check plants 1.1's DEF to see it fail.
 - Seed 4's mutant survivors in 1.0 code: the 1.2 tests kill four of the five, and both control
   survivors (29 of 30 on the 1.2 sources).
 
