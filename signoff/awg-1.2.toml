@@ -203,10 +203,10 @@ fails = "bench:run/test=counters"
 
 [[fault]]
 name = "trunk_double_width"
-build = "cp build/trunk/start.def build/trunk/11_trunk.def"
+build = "cp build/eco/9_eco.def build/trunk/11_trunk.def"
 command = "make trunk-widths"
 says = "wire widths: FAIL"
-needs = ["build/trunk/11_trunk.def", "build/trunk/start.def"]
+needs = ["build/trunk/11_trunk.def", "build/eco/9_eco.def"]
 
 [[fault]]
 name = "scan_link_cut"
