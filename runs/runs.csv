@@ -65,3 +65,6 @@ trunk-8-route,2026-12-22,cfc30f0,eco,,,,0,0,,"build-8: make trunk-layout on buil
 trunk-8-control,2026-12-22,cfc30f0,eco,,,,,170,,"one router pass over build-8's 11_trunk with the tree rules kept: 170, the same markers as on 1.1, none on core_clk; 52 min at 6 threads"
 record-1.2,2026-12-22,cfc30f0,signoff,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.2.toml --record on build-8: 30 passed, frozen judged 17 of 17 (every layer M1 to M7 unchanged outside core_clk), faults failed on the width fault as first written; rewritten at 51d261d, faults 7 of 7"
 drc-draws-1.2,2026-12-22,51d261d,signoff,,,,,,,"drc seeds 1, 3, 17, 21 on 1.1: M6.W.3 at the trunk's two short M6 pieces only; seeds 1, 27 on 1.2: pass, every window of the trunk's old and new wires held; 20 to 29 min each at 3 jobs"
+signoff-build9,2026-12-22,51d261d,signoff,7.6,0.0,3.8,0,0,13794,"build-9, one make signoff on build-7's clean 1.0 and 1.1 stages, 127 min: SIGNOFF PASS awg 31 and awg-1.1 32, own checks 8 of 8 each; 1.2 stages rebuilt byte for byte as build-8; awg-1.2 31 of 32, the width fault's planting failed (no start DEF in a clean build)"
+signoff-build9b,2026-12-22,d61901b,signoff,7.6,0.0,3.8,0,0,13794,"make signoff-1.2 in build-9 after the width fault fix: SIGNOFF PASS awg-1.2 32 passed (frozen, equiv, rtl, drc, faults 7 of 7, record 20 of 20), own checks 8 of 8, width check passes; 28 min"
+release-1.2,2026-12-22,d61901b,release,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.2.toml --release on build-9's 1.2 layout: SIGNOFF PASS, 32 checks, faults 8 of 8 with the release-only fault; 22 min at 14 jobs"

@@ -45,18 +45,22 @@ runs/release-1.1.rst): SIGNOFF PASS with frozen, equiv and rtl judged, the own c
 `signoff run --release` passed. Both GDS carry the trunk's width break described above, which
 sign-off's drc draw did not hold.
 
-Release 1.2 passed every check in its first sign-off run on build-8 (runs/release-1.2.rst):
-`signoff run signoff/awg-1.2.toml --record` gave 30 passed with lock, frozen, equiv, rtl and the
-change's targets judged, and failed one item of the faults check, the width fault as first
-written, which failed without the fault. Rewritten, it passes (faults 7 of 7). The change added,
-removed, resized and moved no cell and rerouted one net, core_clk; the own checks pass 8 of 8 and
-the width check passes over the whole die. The clean `make signoff` of all three releases and
-`signoff run --release` of 1.2 are in progress, so 1.2 is **not yet signed off**.
+Release 1.2 is **signed off** and tagged `v1.2` (runs/release-1.2.rst). Its first sign-off run on
+build-8 (`--record`) passed 30 checks with frozen judged and failed only the width fault as first
+written. One `make signoff` of all three releases (build-9, 51d261d, on build-7's clean 1.0 and
+1.1 stages) gave SIGNOFF PASS for 1.0 (31 checks) and 1.1 (32), rebuilt build-8's 1.2 layout byte
+for byte, and passed 31 of 32 checks for 1.2; the width fault's planting failed in a clean build.
+With the fault fixed (d61901b), `make signoff-1.2` in the same checkout gave **SIGNOFF PASS
+awg-1.2: 32 passed** (lock, frozen, equiv, rtl, drc, goals, faults 7 of 7 and the record among
+them), the own checks 8 of 8 and the width check passing, and `signoff run --release` then gave
+SIGNOFF PASS (32 checks, faults 8 of 8). The change added, removed, resized and moved no cell and
+rerouted one net, core_clk. A single `make signoff` run passing all three with the fixed fault
+was not repeated.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
 
-| Target (specification) | Limit | 1.2: build-8, cfc30f0 | 1.1: build-6 and build-7, 6c286e1 | 1.0: build-5, 6dc6b17 |
+| Target (specification) | Limit | 1.2: build-8 and build-9, cfc30f0 and d61901b | 1.1: build-6 and build-7, 6c286e1 | 1.0: build-5, 6dc6b17 |
 |---|---|---|---|---|
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 | 4.0 |
