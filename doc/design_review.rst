@@ -272,7 +272,9 @@ is made.
        ``.ci/run`` at 6dc6b17 with an empty HOME took 23 min 21 s (8 of 8 steps passed) beside an
        eight-thread build, with the flow lane the longer of the two (global placement 12 min). With
        the third lane for the 1.1 sources, a full ``.ci/run`` in a fresh clone of aaa4902 with an
-       empty HOME on an otherwise idle machine took 17 min 30 s (1,050 s, 10 of 10 steps passed).
+       empty HOME on an otherwise idle machine took 17 min 30 s (1,050 s, 10 of 10 steps passed). With
+       the 1.2 steps (12 in all), ``.ci/run`` in a fresh clone of f395b79 with HOME unset took
+       9 min 33 s (573 s, 12 of 12 passed) on the faster machine of build-10, otherwise idle.
    * - 26
      - The flow's scan-mode session gave no clock edge to the 940 registers behind clock gates,
        because OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so its
@@ -422,7 +424,8 @@ is made.
      - serious
      - As for 1.1: one ``--record`` run on the 1.2 layout and its rows committed first, then the
        clean ``make signoff``, then ``--release``.
-     - runs/release-1.2.rst, build-8 and build-9.
+     - runs/release-1.2.rst: build-8's record run, build-10's clean ``make signoff`` and the release
+       run after it.
    * - 42
      - New tests in ``eco/*.patch`` would change the 1.1 sources that signoff/awg-1.1.toml reads, and
        with them 1.1's bench, mutants, coverage and record.

@@ -15,7 +15,10 @@ Two builds are recorded here:
   ``make trunk-layout THREADS=8`` at cfc30f0 in the working checkout, on a copy of build-7's
   final 1.0 and 1.1 layouts, then ``make trunk-views`` and
   ``signoff run signoff/awg-1.2.toml --record -j 8``.
-- build-9, one ``make signoff`` of 1.0, 1.1 and 1.2, in the section Clean build below.
+- build-9, one ``make signoff`` of 1.0, 1.1 and 1.2 on build-7's 1.0 and 1.1 stages, in the
+  section Clean build below.
+- build-10, one ``make signoff`` of 1.0, 1.1 and 1.2 from a clean checkout of f395b79 with an
+  empty build folder, on another machine, also in that section, and the release run after it.
 
 Every wire outside the width table
 ----------------------------------
@@ -417,9 +420,35 @@ remakes nothing and signs off the 1.2 layout as it stands, gave::
 
 in 28 min, with the views read back (6 reads).
 
-So the three releases passed in one build folder from one ``make signoff``, but 1.2's PASS comes
-from the second sign-off run at d61901b, not from the single run at 51d261d. A single clean run
-of all three with the fixed fault was not repeated.
+So the three releases passed in one build folder, but 1.2's PASS in build-9 comes from the
+second sign-off run at d61901b, not from the single run at 51d261d. build-10 is that single run.
+
+build-10 is one ``make signoff THREADS=8`` in a fresh clone of f395b79, whose build folder was
+empty, with HOME unset, on a machine that had replaced build-9's (so nothing of build-7, build-8
+or build-9 was there). It built 1.0 from RTL, 1.1 from 1.0 and 1.2 from 1.1, and signed off all
+three, in 110 min 15 s (6,615 s), and exited 0::
+
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: 8 passed, 0 failed
+   eco-start-check: start.odb is the release's awg_top.odb
+   eco_route: router violations by pass: 145 14 4 1 1 0, 0 left, 12 min
+   SIGNOFF PASS awg-1.1: 32 passed; not applicable: antenna, levels
+   own-checks: 8 passed, 0 failed
+   start check: build/trunk/start.odb is the release's awg_top.odb
+   eco_route: router violations by pass: 0, 0 left, 7 min
+   final: 333482 cells as at the start, none moved, resized, added or removed
+   SIGNOFF PASS awg-1.2: 32 passed; not applicable: antenna, levels
+   own-checks: 8 passed, 0 failed
+   wire widths: pass, 35846 shapes on M4 to M7
+
+with the views of each release read back (6 reads each). The 1.0 database is the released one
+byte for byte, and 1.1's start check held build-10's 1.1 layout to eco/trunk/release-1.1.MANIFEST.
+The 1.2 layout is build-8's byte for byte (database f1a2c4c1..., DEF a424e941..., netlist
+183550a4..., GDS body 95a93171...), and the LEF and the SS, TT and FF Liberty that build-10 wrote
+for each release equal the committed views/, views/1.1 and views/1.2. In the 1.2 sign-off, lock,
+frozen (17 of 17), equiv, rtl, drc, goals (9 of 9), faults (7 of 7, the width fault among them)
+and the record (20 of 20, against build-8's rows) passed, and every figure of the table above is
+repeated to its last digit.
 
 
 Release run
@@ -429,6 +458,11 @@ Release run
 build-9b, gave **SIGNOFF PASS awg-1.2: 32 passed** (antenna and levels not applicable), faults 8
 of 8 with the release-only scan fault, record 20 of 20, in 21 min 47 s. Release 1.2 is tagged
 ``v1.2``.
+
+The same command on build-10's 1.2 layout, after its ``make signoff``, in a folder of its own
+(``--out build/signoff/awg-1.2-release``), again gave **SIGNOFF PASS awg-1.2: 32 passed**, faults
+8 of 8, record 20 of 20, in 11 min 54 s on build-10's machine. So the order of record, clean
+``make signoff`` and release run has been kept in full.
 
 The hand-off SDCs of the 1.2 layout (``make trunk-handoff-check`` on build-8) match the source
 constraints at every port in F1, F2 and S at SS, TT and FF, the largest difference 0.0000 ps

@@ -68,3 +68,6 @@ drc-draws-1.2,2026-12-22,51d261d,signoff,,,,,,,"drc seeds 1, 3, 17, 21 on 1.1: M
 signoff-build9,2026-12-22,51d261d,signoff,7.6,0.0,3.8,0,0,13794,"build-9, one make signoff on build-7's clean 1.0 and 1.1 stages, 127 min: SIGNOFF PASS awg 31 and awg-1.1 32, own checks 8 of 8 each; 1.2 stages rebuilt byte for byte as build-8; awg-1.2 31 of 32, the width fault's planting failed (no start DEF in a clean build)"
 signoff-build9b,2026-12-22,d61901b,signoff,7.6,0.0,3.8,0,0,13794,"make signoff-1.2 in build-9 after the width fault fix: SIGNOFF PASS awg-1.2 32 passed (frozen, equiv, rtl, drc, faults 7 of 7, record 20 of 20), own checks 8 of 8, width check passes; 28 min"
 release-1.2,2026-12-22,d61901b,release,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.2.toml --release on build-9's 1.2 layout: SIGNOFF PASS, 32 checks, faults 8 of 8 with the release-only fault; 22 min at 14 jobs"
+signoff-build10,2026-12-22,f395b79,signoff,7.6,0.0,3.8,0,0,13794,"build-10, one make signoff THREADS=8 from a clean checkout with an empty build folder, HOME unset, on a new machine: SIGNOFF PASS awg 31, awg-1.1 32 and awg-1.2 32 (frozen 17 of 17, faults 7 of 7, record 20 of 20), own checks 8 of 8 each, width check passes, views read back; 1.0 database and 1.1 start held to their manifests, 1.2 layout build-8's byte for byte; 110 min"
+release-1.2b,2026-12-22,f395b79,release,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.2.toml --release -j 14 --out build/signoff/awg-1.2-release on build-10's 1.2 layout: SIGNOFF PASS, 32 checks, faults 8 of 8, record 20 of 20; 11 min 54 s"
+ci-idle-2,2026-12-22,f395b79,ci,,,,,,,".ci/run in a fresh clone with HOME unset on build-10's machine, otherwise idle: 573 s, 12 of 12 steps passed (three lanes); beside build-10's 8-thread flow an earlier run took 481 s, 12 of 12"

@@ -46,21 +46,20 @@ runs/release-1.1.rst): SIGNOFF PASS with frozen, equiv and rtl judged, the own c
 sign-off's drc draw did not hold.
 
 Release 1.2 is **signed off** and tagged `v1.2` (runs/release-1.2.rst). Its first sign-off run on
-build-8 (`--record`) passed 30 checks with frozen judged and failed only the width fault as first
-written. One `make signoff` of all three releases (build-9, 51d261d, on build-7's clean 1.0 and
-1.1 stages) gave SIGNOFF PASS for 1.0 (31 checks) and 1.1 (32), rebuilt build-8's 1.2 layout byte
-for byte, and passed 31 of 32 checks for 1.2; the width fault's planting failed in a clean build.
-With the fault fixed (d61901b), `make signoff-1.2` in the same checkout gave **SIGNOFF PASS
-awg-1.2: 32 passed** (lock, frozen, equiv, rtl, drc, goals, faults 7 of 7 and the record among
-them), the own checks 8 of 8 and the width check passing, and `signoff run --release` then gave
-SIGNOFF PASS (32 checks, faults 8 of 8). The change added, removed, resized and moved no cell and
-rerouted one net, core_clk. A single `make signoff` run passing all three with the fixed fault
-was not repeated.
+build-8 (`--record`) wrote its rows in runs/signoff.csv. One `make signoff` from a clean checkout
+of f395b79 with an empty build folder (build-10, 110 min) built 1.0 from RTL, 1.1 from 1.0 and 1.2
+from 1.1, and gave SIGNOFF PASS for 1.0 (31 checks), 1.1 (32) and **1.2 (32: lock, frozen, equiv,
+rtl, drc, goals, faults 7 of 7 and the record among them)**, with the own checks 8 of 8 and the
+views read back for each release and the width check passing on 1.2. Its 1.2 layout is build-8's
+byte for byte. `signoff run --release` on that layout then gave SIGNOFF PASS (32 checks, faults 8
+of 8). The change added, removed, resized and moved no cell and rerouted one net, core_clk.
+(build-9, on build-7's stages, had passed 1.0 and 1.1 and failed only the width fault's planting
+in 1.2, fixed at d61901b.)
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
 
-| Target (specification) | Limit | 1.2: build-8 and build-9, cfc30f0 and d61901b | 1.1: build-6 and build-7, 6c286e1 | 1.0: build-5, 6dc6b17 |
+| Target (specification) | Limit | 1.2: build-8 and build-10, cfc30f0 and f395b79 | 1.1: build-6 and build-7, 6c286e1 | 1.0: build-5, 6dc6b17 |
 |---|---|---|---|---|
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 | 4.0 |
@@ -158,14 +157,14 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 17 min 30 s on an idle machine (10 steps, at aaa4902) |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 9 min 33 s on an otherwise idle machine (12 steps, in a fresh clone of f395b79 with HOME unset, on build-10's machine) |
 | `make ci` | model and tables, the mux bench, `signoff run --only lock,design,bench,mutants,coverage` for 1.0, `--only design,bench` for the 1.1 sources and `--only design,bench,mutants,coverage` for the 1.2 sources, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make bench`, `make mux-bench`, `make unit` | the testbench, the clock mux bench, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
 | `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
 | `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO (a cell round, off unless `ECO_CELL_MODES` names modes, then threshold swaps) |
-| `make signoff` | every stage from a clean checkout to 1.0's GDS, the 1.1 ECO's and the 1.2 change's, then for each release the hand-off views, `signoff run` (signoff/awg.toml, signoff/awg-1.1.toml, signoff/awg-1.2.toml), the own checks and the views' read-back; each release's sign-off runs beside the next change's layout stages. About five hours at eight threads (build-5: 2 h 16 min to 1.0's layout, 51 min for its sign-off) |
+| `make signoff` | every stage from a clean checkout to 1.0's GDS, the 1.1 ECO's and the 1.2 change's, then for each release the hand-off views, `signoff run` (signoff/awg.toml, signoff/awg-1.1.toml, signoff/awg-1.2.toml), the own checks and the views' read-back; each release's sign-off runs beside the next change's layout stages. 110 min at eight threads for all three releases in build-10; on the slower machine of build-5, 1.0 alone took 3 h 50 min |
 | `make eco-source`, `make eco-bench` | the 1.1 sources (eco/*.patch on a copy of the tree in build/eco/src, and build/eco/design.json), and their testbench through the sign-off command |
 | `make eco-layout`, `make eco-start-check` | the 1.1 ECO on 1.0's layout: start copies checked against the 1.0 MANIFEST, patched synthesis, cone copy, route, fill, extraction, swaps, GDS and picture in build/eco |
 | `make eco-views`, `make signoff-1.1` | the 1.1 views in build/eco/views, and sign-off, own checks and read-back of the 1.1 layout as it stands |
