@@ -120,10 +120,10 @@ Further draws on 1.2 (build-10)
 To hold more of the die than the trunk's windows, we drew 1.2 again on build-10's layout, which is
 build-8's byte for byte. Each draw ran ``signoff run signoff/awg-1.2.toml --only drc --seed N -j
 4`` in its own ``--out`` (build/signoff/drc12-sN), three at a time, 8 to 10 minutes each. Which
-windows a seed holds was found by starting draws of seeds 1 to 50 and stopping each once its
-clips were written; the seeds were then taken greedily by the windows that each added. The
-draws were seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39 and 45, beside the release run's
-default draw.
+windows a seed holds was found by starting draws of seeds 1 to 204 and stopping each once its
+clips were written; the seeds were then taken greedily by the windows that each added. The 22
+draws were seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39, 45, 53, 95, 119, 133, 135, 167, 180,
+182 and 183, beside the release run's default draw.
 
 scripts/drc_windows.py names each clip's window by the centre of its via shapes on a 20 by 13
 grid, reads the command's drc verdict and drc_violations from each run's report, and counts the
@@ -131,13 +131,14 @@ markers of violations.txt by rule. It judges no marker itself. It fails on a fol
 or no report and on a marker line that it cannot read (seen on both). Its output is
 runs/release-1.2-drc-windows.txt:
 
-- every one of the 14 draws passed, with drc_violations 0 (the markers in violations.txt, 17,961
+- every one of the 23 draws passed, with drc_violations 0 (the markers in violations.txt, 17,961
   to 19,884 a draw, lie in the 17 rules that stock blocks break too, which the command does not
   judge);
-- together they hold **184 of the 260 windows**;
-- the 76 windows that no draw held lie over the eight playback SRAMs (columns 0 to 9, rows 0 to 4
-  and 8 to 12) and in the die's right-hand corners (columns 15 to 19, rows 0 to 2, 11 and 12).
-  Of them, 58 were in none of the first 50 seeds' draws, which seldom fall over the SRAMs.
+- together they hold **208 of the 260 windows**;
+- the 52 windows that no draw held lie over the eight playback SRAMs (columns 0 to 9, rows 0 to 4
+  and 8 to 12) and in the die's right-hand corners (columns 16 to 19, rows 0 to 2, 11 and 12).
+  The draws seldom fall over the SRAMs: 17 windows there are in none of the 204 seeds' draws,
+  and 35 more would each take a draw of its own.
 
 
 Path delays and the parasitics of 1.1
@@ -500,7 +501,7 @@ What went unchecked
   technology's via definitions and the grid's via arrays, and is left to the deck.
 - Sign-off's drc judged the trunk's eight windows on 1.2 through seeds 1 and 27 and the router
   places' windows on 1.1 through seeds 1, 3, 17 and 21. On 1.1 the draws held 136 of the 260
-  windows. On 1.2, fourteen draws held 184; the 76 left lie over the SRAMs and in the right-hand
+  windows. On 1.2, 23 draws held 208; the 52 left lie over the SRAMs and in the right-hand
   corners of the die, and no DRC of the whole die was run.
 - The extraction rules give M6 and M7 one resistance per unit length, so no extracted figure here
   shows the 64 nm trunk's lower resistance. The trunk's delay at 64 nm in silicon would have been

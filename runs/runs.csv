@@ -72,3 +72,4 @@ signoff-build10,2026-12-22,f395b79,signoff,7.6,0.0,3.8,0,0,13794,"build-10, one 
 release-1.2b,2026-12-22,f395b79,release,7.6,0.0,3.8,0,0,13794,"signoff run signoff/awg-1.2.toml --release -j 14 --out build/signoff/awg-1.2-release on build-10's 1.2 layout: SIGNOFF PASS, 32 checks, faults 8 of 8, record 20 of 20; 11 min 54 s"
 ci-idle-2,2026-12-22,f395b79,ci,,,,,,,".ci/run in a fresh clone with HOME unset on build-10's machine, otherwise idle: 573 s, 12 of 12 steps passed (three lanes); beside build-10's 8-thread flow an earlier run took 481 s, 12 of 12"
 drc-draws-1.2b,2026-12-22,4821db1,signoff,,,,,0,,"signoff --only drc on build-10's 1.2 layout with seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39, 45, each in its own --out at 4 jobs, 8 to 10 min each: every draw passes (drc_violations 0); with the release run's default draw 184 of 260 windows held (scripts/drc_windows.py, runs/release-1.2-drc-windows.txt)"
+drc-draws-1.2c,2026-12-22,15a581d,signoff,,,,,0,,"signoff --only drc on build-10's 1.2 layout with seeds 53, 95, 119, 133, 135, 167, 180, 182, 183 (picked from the windows of seeds 1 to 204), 8 to 9 min each: every draw passes; with drc-draws-1.2b and the default draw, 23 draws hold 208 of 260 windows, the rest over the SRAMs and in the right-hand corners"

@@ -78,7 +78,7 @@ limits, so they are estimates.
 | Slew and capacitance, every mode and corner | Liberty limits | worst 306.6 ps of 320, 17.1 fF of 23.0 | electrical check passes | worst 306.6 ps of 320, 17.1 fF of 23.0 |
 | Router violations | none | 0 (the trunk's route, first pass) | 0 (the ECO's route) | 0 |
 | Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass (`make trunk-widths`) | 6 core_clk shapes, 77.2 um at 64 nm | the same as 1.1 |
-| DRC, LVS, antennas | clean | DRC passes on the default draw and on 13 seeded draws (1 and 27 hold every window of the trunk's old and new wires), 184 of the 260 windows in all; LVS passes; no antenna rules | DRC passes on the default draw; seeds 1, 3, 17 and 21 fail `M6.W.3` at the trunk (runs/release-1.2.rst); LVS passes | the same as 1.1 |
+| DRC, LVS, antennas | clean | DRC passes on the default draw and on 22 seeded draws (1 and 27 hold every window of the trunk's old and new wires), 208 of the 260 windows in all; LVS passes; no antenna rules | DRC passes on the default draw; seeds 1, 3, 17 and 21 fail `M6.W.3` at the trunk (runs/release-1.2.rst); LVS passes | the same as 1.1 |
 | IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV; 0.95% (VDD) |
 | Power, workload in F1 at SS | | 86.2 mW | 86.2 mW | 86.2 mW |
 
@@ -132,9 +132,9 @@ Open:
   SS 2.1 ps, F2 converter setup 1.2 ps. It comes from the rerouted test_mode net's coupling to its
   neighbours (runs/release-1.2.rst). 1.1 stays as released, and 1.2 keeps 1.1's wires.
 - The width check judges wire and patch shapes; via metal on M4 to M7 is not judged.
-- DRC has not been run over the whole die. Sign-off's drc draws 52 of 260 windows; fourteen draws
-  on 1.2 held 184 of them, all passing. The 76 left lie over the SRAMs and in the die's
-  right-hand corners (runs/release-1.2.rst, Further draws on 1.2).
+- DRC has not been run over the whole die. Sign-off's drc draws 52 of 260 windows; 23 draws on
+  1.2 held 208 of them, all passing. The 52 left lie over the SRAMs and in the die's right-hand
+  corners (runs/release-1.2.rst, Further draws on 1.2).
 - F1 setup at SS keeps +7.6 ps. The rest of its margin is lost to skew between leaf clusters
   inside one unit (about 50 ps against the interpolator's sums and the lanes), which neither the
   tree nor useful skew takes out yet (runs/margin-1.rst).
