@@ -91,7 +91,8 @@
       "+test=core_reset",
       "+test=stream_reset",
       "+test=ahb_reset",
-      "+test=dead_clock"
+      "+test=dead_clock",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

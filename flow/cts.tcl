@@ -108,9 +108,9 @@ puts "cts: removed [llength $pre_mux] buffers between the clock pins and the mux
 
 # TRUNK
 # The mux gate is too weak for the trunk, so a root-sized buffer is placed
-# beside it and drives core_clk to the root buffers of the tree, at double
-# width and spacing on M6 and M7. A double-width M5 stub at a via breaks the
-# kit's rectangle-only rule, so the lower layers keep their own width.
+# beside it and drives core_clk to the root buffers of the tree, on M6 and M7
+# at their default width and double spacing. Double width is an even multiple
+# of the minimum, which the kit forbids on these layers (M6.W.3, M7.W.3).
 # insert_buffer numbers the names that it is given, so the buffer and the
 # stub from the mux are renamed after it.
 lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
@@ -119,7 +119,7 @@ insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$core_clock_net getName
   -buffer_name core_clk_trunk_driver -net_name core_clk_mux
 [[$core_clock_net getFirstOutput] getInst] rename core_clk_trunk_driver
 [[$mux findITerm Y] getNet] rename core_clk_mux
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+create_ndr -name clock_trunk -width {M6 0.032 M7 0.032} -spacing {M6 0.064 M7 0.064}
 assign_ndr -ndr clock_trunk -net [$core_clock_net getName]
 set trunk_loads {}
 foreach iterm [$core_clock_net getITerms] {

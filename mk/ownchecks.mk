@@ -12,7 +12,9 @@ OWN_SPEF ?= $(OWN_EXTRACTED)
 OWN_FLOORPLAN_DB ?= $(OWN_FLOW_DIR)/scan_swap.odb
 OWN_UTILIZATION_PCT ?= 54
 OWN_THREADS ?= 2
-OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-slvt own-clock own-outline own-utilization own-mux
+OWN_DEF ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).def
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-slvt own-clock own-outline own-utilization own-mux own-widths
 OWN_TIMEOUT ?= 3600
 OWN_OPENROAD := timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
 
@@ -36,6 +38,13 @@ own-reset-rtl: $(KIT_MODELS) ## four-state reset check of the RTL
 
 own-reset-netlist: $(KIT_MODELS) ## four-state reset check of OWN_NETLIST
 	$(PYTHON) scripts/reset_xcheck.py --out $(OWN_DIR)/reset_netlist --netlist $(OWN_NETLIST)
+
+# Sign-off's routing check passes wires that the technology's width table
+# does not hold, and its drc draws a fifth of the die's windows, so the
+# widths on M4 to M7 are judged over the whole die here.
+own-widths: ## widths of every wire on M4 to M7 of OWN_DEF against the width table and the W.3 rules
+	@test -f $(OWN_DEF) || { echo "own-widths: missing $(OWN_DEF)"; exit 1; }
+	$(PYTHON) scripts/check_wire_widths.py $(OWN_DEF) $(TECH_LEF)
 
 own-slvt: ## SLVT share of OWN_NETLIST
 	$(PYTHON) scripts/check_slvt.py $(OWN_NETLIST)
@@ -75,7 +84,8 @@ own-spef:
 # Each check is given one bad input, made here from the final design, and
 # must fail on it for the reason that the fault was made for.
 OWN_FAULTS := $(OWN_DIR)/faults
-OWN_FAULT_CHECKS := own-fault-scan own-fault-reset own-fault-slvt own-fault-clock own-fault-outline own-fault-mux
+OWN_FAULT_CHECKS := own-fault-scan own-fault-reset own-fault-slvt own-fault-clock own-fault-outline own-fault-mux \
+  own-fault-widths
 
 .PHONY: $(OWN_FAULT_CHECKS)
 
@@ -148,3 +158,15 @@ own-fault-mux: $(KIT_MODELS)
 	vvp -n $(OWN_FAULTS)/mux/bench.vvp +seed=$(MUX_SEED) > $(OWN_FAULTS)/mux/bench.log 2>&1 || true
 	grep -m 3 -E '^ERROR' $(OWN_FAULTS)/mux/bench.log
 	grep -qx 'BENCH FAIL' $(OWN_FAULTS)/mux/bench.log
+
+# The core_clk trunk's rule gets twice the width on M6 and M7.
+own-fault-widths:
+	mkdir -p $(OWN_FAULTS)
+	awk '/^NONDEFAULTRULES/ { rules = 1 } /^END NONDEFAULTRULES/ { rules = 0 } \
+	     rules && /^- / { trunk = ($$2 == "clock_trunk") } \
+	     rules && trunk && /LAYER M[67] WIDTH/ { for (i = 1; i < NF; i++) if ($$i == "WIDTH") $$(i + 1) *= 2 } \
+	     { print }' $(OWN_DEF) > $(OWN_FAULTS)/wide_trunk.def
+	! cmp -s $(OWN_FAULTS)/wide_trunk.def $(OWN_DEF)
+	! $(PYTHON) scripts/check_wire_widths.py $(OWN_FAULTS)/wide_trunk.def $(TECH_LEF) > $(OWN_FAULTS)/widths.log 2>&1
+	grep -E 'core_clk M[67] ' $(OWN_FAULTS)/widths.log
+	grep -E 'wire widths: FAIL' $(OWN_FAULTS)/widths.log

@@ -32,6 +32,14 @@ Sequencer
     again. current_half is the half the sequencer owns or waits for at the
     start (0 after a core reset). Read slot 0 is the first read of a run.
 
+Counters
+    Counters().step(underflow, framing_error, read) -> word or None
+
+    One core cycle of COUNTERS as release 1.1 keeps them. Both counts
+    saturate at 0xFFFF. The core access that serves a read returns both
+    counts and restarts them from the events of its own cycle, so an event in
+    that cycle is the first of the next read.
+
 Stream
     pack_blocks(samples) -> list of (word, last): 64-bit words of four samples
     (sample 0 in bits [15:0]) with last on word 1,023 of every block.
@@ -387,6 +395,36 @@ def sequence(table, fills, count, current_half=0):
         else:
             underflow = True
     return reads
+
+
+# COUNTERS
+
+COUNT_LIMIT = 0xFFFF
+
+
+class Counters:
+    def __init__(self):
+        self.underflow = 0
+        self.framing = 0
+
+    def step(self, underflow=False, framing_error=False, read=False):
+        word = None
+        if read:
+            word = (self.framing << 16) | self.underflow
+            self.underflow = int(underflow)
+            self.framing = int(framing_error)
+        else:
+            self.underflow = min(self.underflow + int(underflow), COUNT_LIMIT)
+            self.framing = min(self.framing + int(framing_error), COUNT_LIMIT)
+        return word
+
+
+def underflow_totals(reads):
+    """Underflows counted over the first n reads, for n from 0 to len(reads)."""
+    totals = [0]
+    for read in reads:
+        totals.append(totals[-1] + int(read.underflow))
+    return totals
 
 
 # STREAM

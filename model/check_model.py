@@ -269,6 +269,32 @@ def check_sequencer():
            f"zero-feed until slot 5, underflow at slots {underflows}")
 
 
+def check_counters():
+    counters = model.Counters()
+    for _ in range(3):
+        counters.step(underflow=True)
+    counters.step(framing_error=True)
+    first = counters.step(underflow=True, framing_error=True, read=True)
+    second = counters.step(read=True)
+    third = counters.step(read=True)
+    record("counters clear on read", (first, second, third) == (0x0001_0003, 0x0001_0001, 0),
+           f"reads {first:08x} {second:08x} {third:08x}, the events of a read's own cycle go to the next")
+
+    for _ in range(0x1_0010):
+        counters.step(framing_error=True)
+    saturated = counters.step(underflow=True, read=True)
+    after = counters.step(read=True)
+    record("counters saturate", saturated == 0xFFFF_0000 and after == 0x0000_0001,
+           f"reads {saturated:08x} {after:08x} after 65,552 framing errors")
+
+    table = [0] * 256
+    table[0] = (15 << 12) | (1 << 31)                 # 16 samples, last
+    reads = model.sequence(table, [Fill(0, 0, [0] * 4096)], 100)
+    totals = model.underflow_totals(reads)
+    record("counters replay totals", totals[16] == 0 and totals[17] == 1 and totals[100] == 6,
+           f"{totals[100]} underflows in 100 reads of a 16-sample half that is replayed")
+
+
 def check_stream():
     samples = [(17 * i) & MASK16 for i in range(8192)]
     words = model.pack_blocks(samples)
@@ -313,6 +339,7 @@ def main():
     check_restart()
     check_equalizer()
     check_sequencer()
+    check_counters()
     check_stream()
     report_spectrum()
 

@@ -256,10 +256,19 @@ module awg_core_cfg #(
   end
 
   // COUNTERS
+  // The access that returns the counts clears them at the same edge, and an
+  // event of that cycle is the first of the next count.
+  logic clear_counts;
+
+  assign clear_counts = execute && command_op == OP_COUNTERS;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       underflow_count <= 16'd0;
       framing_count <= 16'd0;
+    end else if (clear_counts) begin
+      underflow_count <= {15'd0, underflow};
+      framing_count <= {15'd0, framing_error};
     end else begin
       if (underflow && underflow_count != 16'hFFFF) begin
         underflow_count <= underflow_count + 16'd1;

@@ -125,6 +125,11 @@ module awg_tb;
   logic [64:0] stream_mem [0:16383];      // tlast and data
   logic [55:0] expect_mem [0:65535];
 
+  // The case files are read from the tree that holds this file. For release
+  // 1.1 that is the patched copy, whose tests/cases differ from the tree's.
+  localparam string BENCH_FILE = `__FILE__;
+  localparam string BENCH_NAME = "tb/awg_tb.sv";
+
   function automatic logic [31:0] param(input int slot);
     return params[slot];
   endfunction
@@ -161,7 +166,10 @@ module awg_tb;
 
   real watchdog_ns = 60000.0;
 
+  // The counters run saturates a count, which takes 58 us at one framing error a cycle.
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "counters") watchdog_ns = 150000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
     $finish;
@@ -195,12 +203,13 @@ module awg_tb;
   // test mode would hold its root at 1.
   bit s_clk_on = 1'b1;
   bit hclk_on = 1'b1;
+  real s_clk_half = 1.0;
 
   initial begin
     #(0.001 * $urandom_range(2000));
     forever begin
       if (s_clk && !s_clk_on) wait (s_clk_on);
-      #1.0 s_clk = ~s_clk;
+      #(s_clk_half) s_clk = ~s_clk;
     end
   end
 
@@ -295,8 +304,17 @@ module awg_tb;
   //   the parabola reduction changes no sample for any of the 65,536 phases.
   //   The magnitude before its clamp also stays within 0 to 8191 for every
   //   phase, so the clamp arms are never taken.
+  // - In lane 3, inverting bit 1 of C1 in the row of x bit 0 moves the
+  //   linear sum by 32, where one output step is 2^18. For every phase with
+  //   x odd the sum lies at least 40 from a rounding step (phase 0x00FB), so
+  //   no sample changes.
   // - The reset of the select synchronizer in awg_core_cfg acts for one edge
   //   after core_rst_n, while every group is invalid.
+  // - The core cycle in which a COUNTERS read clears the counts cannot be
+  //   seen. The counters run moves 48 reads over the phases of core_clk,
+  //   s_clk and the replay period, and checks that their counts add up to
+  //   every event. That some read met an event of each kind in its own
+  //   cycle follows from the sweep and is not checked.
 
   // RUN SELECTION
   initial begin
@@ -314,6 +332,7 @@ module awg_tb;
       "stream_reset": run_stream_reset();
       "ahb_reset":    run_ahb_reset();
       "dead_clock":   run_dead_clock();
+      "counters":     run_counters();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

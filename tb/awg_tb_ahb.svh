@@ -20,6 +20,7 @@
     static logic [31:0] read_data = '0;
     static bit          error = 1'b0;
     static bit          aborted = 1'b0;  // hresetn fell during the transfer
+    static bit          late_data = 1'b0;  // write data settles in the second half of the data phase
     static int          waits = 0;
 
     static task fail(input string message);
@@ -154,6 +155,10 @@
       hwdata = ahb::write_request ? ahb::write_data : 32'h0;
       ahb_data_phase = 1'b1;
 
+      // A late write shows the complement until just after the falling edge, so
+      // only a capture at the rising edge that ends the data phase gets the word.
+      if (ahb::write_request && ahb::late_data) hwdata = ~ahb::write_data;
+
       // OKAY ends with hreadyout high; ERROR takes a low and then a high cycle
       waits = 0;
       error_started = 1'b0;
@@ -162,6 +167,10 @@
         ready = hreadyout;
         response = hresp;
         ahb::read_data = hrdata;
+        if (ahb::write_request && hwdata !== ahb::write_data) begin
+          #(DRIVE);
+          hwdata = ahb::write_data;
+        end
         if (!hresetn) ahb::aborted = 1'b1;
         if (error_started && !(ready && response) && !ahb::aborted)
           fail($sformatf("AHB %h: ERROR response not completed in its second cycle", ahb::address));

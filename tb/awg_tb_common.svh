@@ -1,7 +1,11 @@
   // CASE FILES
   task automatic load_case(input string name);
+    string here;
     string stem;
-    stem = {"tests/cases/", name};
+    here = BENCH_FILE;
+    if (here.len() < BENCH_NAME.len() || here.substr(here.len() - BENCH_NAME.len(), here.len() - 1) != BENCH_NAME)
+      fail($sformatf("bench compiled from %s, expected a path ending in %s", here, BENCH_NAME));
+    stem = {here.substr(0, here.len() - BENCH_NAME.len() - 1), "tests/cases/", name};
     $readmemh({stem, ".params.hex"}, params);
     $readmemh({stem, ".stream.hex"}, stream_mem);
     $readmemh({stem, ".expect.hex"}, expect_mem);
@@ -162,8 +166,21 @@
     ahb::expect_value(REG_STATUS, 32'h1, 32'h7);
   endtask
 
+  // The runs give the counts since the core reset. A read clears COUNTERS
+  // (release 1.1), so it must return what has been added since the last read.
+  int read_underflows = 0;
+  int read_framing_errors = 0;
+
+  always @(negedge core_rst_n) begin
+    read_underflows = 0;
+    read_framing_errors = 0;
+  end
+
   task automatic expect_counters(input int underflows, input int framing_errors);
-    ahb::expect_value(REG_COUNTERS, {16'(framing_errors), 16'(underflows)}, 32'hFFFF_FFFF);
+    ahb::expect_value(REG_COUNTERS, {16'(framing_errors - read_framing_errors), 16'(underflows - read_underflows)},
+                      32'hFFFF_FFFF);
+    read_underflows = underflows;
+    read_framing_errors = framing_errors;
   endtask
 
   // Wait until both halves are ready, then for the FIFO to fill behind them.
@@ -239,4 +256,35 @@
     ahb::expect_value(REG_APPLY, 32'h0, 32'hFFFF_FFFF);
     ahb::expect_value(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
     ahb::expect_value(REG_STATUS, 32'h1, 32'hFFFF_F1CF);
+    late_write_sweep();
+  endtask
+
+  // Every staging register and one table entry, written with data that
+  // settles only in the second half of the data phase.
+  task automatic late_write_sweep();
+    logic [11:0] addr;
+    logic [31:0] mask;
+    logic [31:0] value;
+    int taps;
+    taps = int'(param(P_EQ_TAPS));
+    ahb::late_data = 1'b1;
+    for (int index = 0; index < 6 + 2 * taps; index++) begin
+      if (index < 5) begin
+        addr = REG_MOD + 12'(4 * index);
+        mask = index == 0 ? 32'h0001_1F01 : index % 2 == 0 ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+      end else if (index < 5 + taps) begin
+        addr = REG_EQ0 + 12'(4 * (index - 5));
+        mask = 32'h0000_FFFF;
+      end else if (index < 5 + 2 * taps) begin
+        addr = REG_EQ1 + 12'(4 * (index - 5 - taps));
+        mask = 32'h0000_FFFF;
+      end else begin
+        addr = REG_TABLE + 12'h3FC;
+        mask = 32'hFFFF_FFFF;
+      end
+      value = 32'h5A3C_96E1 ^ (32'h0111_0111 * index);
+      ahb::write(addr, value);
+      ahb::expect_value(addr, value & mask, 32'hFFFF_FFFF);
+    end
+    ahb::late_data = 1'b0;
   endtask

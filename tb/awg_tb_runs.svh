@@ -353,6 +353,48 @@
     if (data !== set_word(1, SET_FTW_LO)) fail("staging write during the time-out was taken");
 
     register_sweep();
+    clk_b_stop_checks();
+  endtask
+
+  // STOPPED CLK_B
+  // The core stays on clk_a while clk_b stops twice, the second time after an
+  // odd number of its edges, so the two stops end on opposite edge parities.
+  localparam logic [31:0] CLOCK_FLAGS = 32'h7 << ST_CLK_A_STOPPED;
+
+  task automatic clk_b_stop_checks();
+    clk_b_on = 1'b0;
+    hclk_wait(40);
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CLK_B_STOPPED, CLOCK_FLAGS);
+
+    clk_b_on = 1'b1;
+    fork
+      begin
+        repeat (101) @(posedge clk_b);
+        clk_b_on = 1'b0;
+      end
+      ahb::wait_status(ST_CLK_B_STOPPED, 1'b0, 8, "clk_b running again");
+    join
+    hclk_wait(40);
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CLK_B_STOPPED, CLOCK_FLAGS);
+
+    // An init with clk_b stopped starts the detector again, and clk_b must be
+    // reported by the 16th clk_a edge after the release. clk_a stops after
+    // that edge, so a later report never reaches STATUS.
+    hclk_wait(1);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    monitor_off();
+    hclk_wait(8);
+    @(posedge clk_a);
+    #(DRIVE);
+    hresetn = 1'b1;
+    repeat (16) @(posedge clk_a);
+    clk_a_on = 1'b0;
+    hclk_wait(12);
+    ahb::expect_value(REG_STATUS, (32'h1 << ST_CLK_B_STOPPED) | (32'h1 << ST_CORE_RESET),
+                      CLOCK_FLAGS | (32'h1 << ST_CORE_RESET));
+    clk_a_on = 1'b1;
+    clk_b_on = 1'b1;
   endtask
 
   // CORE RESET
@@ -654,6 +696,30 @@
     // drain of RUN = 0, which the functional clocks are too far apart to do.
     rearm_in_drain(run_value(3));
 
+    // Resets asserted in test mode change nothing. The stream port stays
+    // ready, core accesses work, and the select and staging keep their values.
+    stream_tready_high = 1'b1;
+    core_rst_n = 1'b0;
+    s_aresetn = 1'b0;
+    hclk_wait(8);
+    ahb::expect_value(REG_STATUS, 32'h1, 32'h7 | (32'h1 << ST_CORE_BUSY) | (32'h1 << ST_CORE_RESET));
+    ahb::expect_value(REG_TABLE, param(P_TABLE), 32'hFFFF_FFFF);
+    ahb_check = 1'b0;
+    hresetn = 1'b0;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      @(negedge bus_clk);
+      if (hreadyout !== 1'b1) fail("test mode: hreadyout low under hresetn");
+    end
+    hclk_wait(1);
+    hresetn = 1'b1;
+    ahb::expect_value(REG_MODE, 32'h1, 32'h1);
+    ahb::expect_value(REG_FTW_LO, ~set_word(0, SET_FTW_LO), 32'hFFFF_FFFF);
+    ahb_check = 1'b1;
+    core_rst_n = 1'b1;
+    s_aresetn = 1'b1;
+    s_clk_wait(4);
+    stream_tready_high = 1'b0;
+
     // Both halves are held, so the FIFO takes 16 words and no more.
     accepted = stream_accepted;
     stream_position = 1;
@@ -674,4 +740,182 @@
     monitor_wait_group(run_value(3), 4 * run_value(3));
     stop_playback();
     expect_counters(0, 0);
+  endtask
+
+  // COUNTERS
+  // Half 0 holds one 16-sample entry and half 1 is never ready, so playback
+  // replays it with an underflow every 16 cycles. Every stream word after
+  // block 0 carries tlast and is a framing error. For the sweep and the
+  // saturation s_clk runs at 2 GHz, so that the FIFO stays full and the fill
+  // takes a word, and counts an error, in every core cycle.
+  int counters_framing_start = 0;
+  int counters_framing_length = 0;
+
+  task automatic read_counters(output int underflows, output int framing_errors);
+    logic [31:0] data;
+    ahb::read(REG_COUNTERS, data);
+    underflows = int'(data[15:0]);
+    framing_errors = int'(data[31:16]);
+  endtask
+
+  task automatic expect_counters_word(input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb::read(REG_COUNTERS, data);
+    if (data !== value) fail($sformatf("COUNTERS %s: %h, expected %h", what, data, value));
+  endtask
+
+  // Words with tlast, sent from the start of that part of the stream again
+  // and again, until the fill has taken them all.
+  task automatic send_framing_words(input int words);
+    int chunk;
+    while (words > 0) begin
+      chunk = words < counters_framing_length ? words : counters_framing_length;
+      stream_position = counters_framing_start;
+      stream_limit = counters_framing_start + chunk;
+      stream_wait_accepted(stream_accepted + chunk, 4 * chunk + 100);
+      words -= chunk;
+    end
+    core_wait(64);
+  endtask
+
+  // A longer high phase of hclk moves the bus against core_clk and s_clk.
+  task automatic hclk_shift(input real ns);
+    hclk_on = 1'b0;
+    @(posedge hclk);
+    #(ns);
+    hclk_on = 1'b1;
+    hclk_wait(1);
+  endtask
+
+  task automatic stop_core_clock();
+    clk_a_on = 1'b0;
+    hclk_wait(40);
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CLK_A_STOPPED, 32'h1 << ST_CLK_A_STOPPED);
+  endtask
+
+  task automatic restart_core_clock(input string what);
+    clk_a_on = 1'b1;
+    ahb::wait_status(ST_CORE_BUSY, 1'b0, 64, what);
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_LATE_DONE, (32'h1 << ST_LATE_DONE) | (32'h1 << ST_CLK_A_STOPPED));
+    ahb::write(REG_STATUS, 32'h1 << ST_LATE_DONE);
+  endtask
+
+  task automatic run_counters();
+    int underflows;
+    int framing_errors;
+    int underflow_sum;
+    int framing_sum;
+    int underflow_total;
+    int framing_total;
+    int played;
+    bit error;
+    logic [31:0] data;
+
+    counters_framing_start = run_value(0);
+    counters_framing_length = run_value(1);
+    power_up(1'b0);
+    stage_settings(0, 1'b1);
+    apply_settings();
+    write_table(1'b1);
+    stream_release_blocks(1);
+    ahb::wait_status(ST_HALF0_READY, 1'b1, 400, "half 0 ready");
+
+    // reads spread over every phase while both counters run
+    s_clk_half = 0.25;
+    start_playback(0, 1'b0);
+    stream_limit = counters_framing_start + counters_framing_length;
+    underflow_sum = 0;
+    framing_sum = 0;
+    for (int read = 0; read < run_value(2); read++) begin
+      hclk_shift(0.37);
+      hclk_wait(read % 4);
+      read_counters(underflows, framing_errors);
+      underflow_sum += underflows;
+      framing_sum += framing_errors;
+    end
+    core_wait(100);
+    stream_limit = stream_position;
+    stop_playback();
+    s_clk_wait(4);
+    core_wait(64);
+
+    played = mon_stop_group;
+    if (played >= section_length(1)) fail($sformatf("%0d groups played, more than the case holds", played));
+    underflow_total = int'(expect_mem[section_offset(1) + played]);
+    framing_total = stream_accepted - counters_framing_start;
+    read_counters(underflows, framing_errors);
+    $display("counters: %0d reads gave %0d of %0d underflows and %0d of %0d framing errors, the last read %0d and %0d",
+             run_value(2), underflow_sum, underflow_total, framing_sum, framing_total, underflows, framing_errors);
+    if (underflow_sum + underflows != underflow_total || framing_sum + framing_errors != framing_total)
+      fail($sformatf("the reads add up to %0d underflows and %0d framing errors, expected %0d and %0d",
+                     underflow_sum + underflows, framing_sum + framing_errors, underflow_total, framing_total));
+    if (underflows == 0 || framing_errors == 0)
+      fail("the last read found no events, so it shows nothing");
+    expect_counters_word(32'h0, "right after a read, with no events");
+
+    // saturation between reads, then a fresh count
+    send_framing_words(run_value(3));
+    expect_counters_word(run_value(4), "after more framing errors than the count holds");
+    send_framing_words(run_value(5));
+    expect_counters_word(run_value(6), "after the saturated count was read");
+    s_clk_half = 1.0;
+
+    // a read refused in core reset
+    hclk_wait(1);
+    core_rst_n = 1'b0;
+    monitor_off();
+    core_wait(3);
+    monitor_idle();
+    s_clk_wait(4);
+    stream_tready_low = 1'b1;
+    ahb::wait_status(ST_CORE_RESET, 1'b1, 8, "core reset seen");
+    ahb::read_error(REG_COUNTERS, 8);
+    hclk_wait(2);
+    core_rst_n = 1'b1;
+    stream_tready_low = 1'b0;
+    ahb::wait_status(ST_CORE_RESET, 1'b0, 8, "core reset released");
+    send_framing_words(1 + run_value(7));
+    expect_counters_word(run_value(8), "after a read refused in core reset");
+
+    // a read refused while a timed-out table write is outstanding
+    send_framing_words(run_value(9));
+    stop_core_clock();
+    ahb::write_response(REG_TABLE + 12'h4, run_value(15), error);
+    if (!error) fail("table write with core_clk stopped answered OKAY");
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CORE_BUSY, (32'h1 << ST_CORE_BUSY) | (32'h1 << ST_LATE_DONE));
+    ahb::read_error(REG_COUNTERS, 1);
+    restart_core_clock("late table write completed");
+    expect_counters_word(run_value(10), "after a read refused while CORE_BUSY");
+    ahb::expect_value(REG_TABLE + 12'h4, run_value(15), 32'hFFFF_FFFF);
+
+    // a timed-out read clears the counts when it completes, and sets LATE_DONE
+    send_framing_words(run_value(11));
+    stop_core_clock();
+    ahb::read_response(REG_COUNTERS, data, error);
+    if (!error) fail("COUNTERS read with core_clk stopped answered OKAY");
+    if (ahb::waits < AHB_TIMEOUT - 4) fail($sformatf("COUNTERS read timed out after %0d wait states", ahb::waits));
+    ahb::expect_value(REG_STATUS, 32'h1 << ST_CORE_BUSY, (32'h1 << ST_CORE_BUSY) | (32'h1 << ST_LATE_DONE));
+    restart_core_clock("late COUNTERS read completed");
+    expect_counters_word(run_value(12), "after a timed-out read completed");
+    send_framing_words(run_value(5));
+    expect_counters_word(run_value(6), "after the late read");
+
+    // A read whose request is up when hresetn asserts completes in the core
+    // within the reset. LATE_DONE stays clear and the next read lacks the counts.
+    send_framing_words(run_value(13));
+    fork
+      ahb::transfer(1'b0, REG_COUNTERS, 32'h0, 3'b010, 1'b0, data, error);
+      begin
+        wait (ahb_data_phase);
+        hclk_wait(2);
+        hresetn = 1'b0;
+      end
+    join
+    if (!ahb::aborted) fail("the COUNTERS read ended before hresetn");
+    hclk_wait(12);
+    hresetn = 1'b1;
+    ahb::expect_value(REG_STATUS, 32'h0, (32'h1 << ST_LATE_DONE) | (32'h1 << ST_CORE_BUSY));
+    expect_counters_word(run_value(14), "first read after hresetn");
+    send_framing_words(run_value(5));
+    expect_counters_word(run_value(6), "second read after hresetn");
   endtask

@@ -587,6 +587,56 @@ def dead_clock(eq_taps, rng):
     return case
 
 
+def counters(eq_taps, rng):
+    case = Case("counters", eq_taps)
+    settings = model.Settings(pm=False, fm_shift=24, dither=True, ftw=0x03_5555_5555_5555,
+                              phase=rng.getrandbits(48), eq0=eq_set(rng, eq_taps), eq1=eq_set(rng, eq_taps))
+    case.settings(0, settings, rng)
+    # one 16-sample entry: with half 1 never ready, every pass is a replay
+    table = [entry(0, 16, last=True)]
+    case.table(table)
+    block = smooth_block(rng)
+    case.blocks(block)
+
+    # every word after block 0 carries tlast, so each is a framing error
+    framing_start = len(case.stream)
+    framing_length = 16384 - framing_start
+    case.words([(rng.getrandbits(64), True) for _ in range(framing_length)])
+
+    played = 8000
+    reads, outputs = run(table, [model.Fill(0, 0, block)], played, [(-1000, settings)], eq_taps)
+    case.section(groups(outputs, 0, played))
+    case.section(model.underflow_totals(reads))
+
+    # framing errors before each read of the scripted steps, and what it returns
+    def reads_after(*steps):
+        counters = model.Counters()
+        words = []
+        for errors, read in steps:
+            for _ in range(errors):
+                counters.step(framing_error=True)
+            word = counters.step(read=True)
+            if read:
+                words.append(word)
+        return words
+
+    saturating = model.COUNT_LIMIT + 100
+    extra = 5
+    reset_errors = 4
+    busy_errors = 3
+    late_errors = 2
+    dropped_errors = 3
+    saturated, fresh = reads_after((saturating, True), (extra, True))
+    after_reset, = reads_after((reset_errors, True))
+    after_busy, = reads_after((busy_errors, True))
+    after_late, = reads_after((late_errors, False), (0, True))
+    after_dropped, = reads_after((dropped_errors, False), (0, True))
+    case.values(framing_start, framing_length, 48, saturating, saturated, extra, fresh,
+                reset_errors, after_reset, busy_errors, after_busy, late_errors, after_late,
+                dropped_errors, after_dropped, entry(100, 40, last=True))
+    return case
+
+
 RUNS = {
     "workload": workload,
     "f2_stream": f2_stream,
@@ -599,6 +649,7 @@ RUNS = {
     "stream_reset": stream_reset,
     "ahb_reset": ahb_reset,
     "dead_clock": dead_clock,
+    "counters": counters,
 }
 
 
