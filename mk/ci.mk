@@ -4,7 +4,7 @@
 # two lanes side by side, each step of a lane in order, and each lane's
 # output is printed once it ends.
 
-CI_FUNCTION_STEPS := tables-check model-check bench-cases-check mux-bench signoff-function
+CI_FUNCTION_STEPS := tables-check model-check bench-cases-check mux-bench split-bench signoff-function
 CI_FLOW_STEPS := flow-gpl early check-floorplan
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
 CI_DIR := $(BUILD)/ci

@@ -212,21 +212,18 @@ module awg_core_cfg #(
 
   logic response_clock;
 
+  // Kept through a core reset, so that an access whose acknowledge has already crossed completes
+  // with the response that the core gave.
   awg_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (respond || !rst_n),
+    .enable      (respond),
     .test_enable (scan_en),
     .gated_clk   (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
-    if (!rst_n) begin
-      response_ok <= 1'b0;
-      response_data <= 32'd0;
-    end else begin
-      response_ok <= respond_ok;
-      response_data <= respond_data;
-    end
+    response_ok <= respond_ok;
+    response_data <= respond_data;
   end
 
   // RUN CONTROL

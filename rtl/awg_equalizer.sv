@@ -195,13 +195,11 @@ module awg_equalizer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dac_valid <= 1'b0;
+      dac_data <= '0;
     end else begin
       dac_valid <= valid_e17;
+      dac_data <= data_e17;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    dac_data <= data_e17;
   end
 
 endmodule

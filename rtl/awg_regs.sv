@@ -3,8 +3,9 @@ module awg_regs #(
   parameter int EQ_TAPS = 3
 ) (
   input  logic                  hclk,
-  input  logic                  rst_n,             // hresetn, synchronized
-  input  logic                  core_rst_n,        // core_rst_n, synchronized into hclk
+  input  logic                  rst_n,             // hresetn, synchronized and asserted at an edge
+  input  logic                  immediate_rst_n,   // hresetn, synchronized and asserted at once
+  input  logic                  core_rst_n,        // core_rst_n, synchronized into hclk and asserted at an edge
   input  logic                  init_rst_n,        // both resets, synchronized into hclk
   input  logic                  scan_en,
 
@@ -211,7 +212,7 @@ module awg_regs #(
   // access just after the reset ends is not refused by the synchronizer delay alone.
   assign reset_refused = core_reset_h && (core_request || wait_count >= 6'(RESET_GRACE_CYCLES - 1));
   assign refuse = busy_late || reset_refused || mode_refused || timeout;
-  assign raise = rst_n && bus_state == BUS_WAIT && !refuse && !core_reset_h && request_free;
+  assign raise = bus_state == BUS_WAIT && !refuse && !core_reset_h && request_free;
 
   // BUS STATE
   always_ff @(posedge hclk) begin
@@ -272,18 +273,26 @@ module awg_regs #(
         end
       endcase
     end
+
+    // The response drops at the first edge of an AHB reset, one edge before the bus state clears
+    if (!immediate_rst_n) begin
+      hreadyout_q <= 1'b0;
+      hresp_q <= 1'b0;
+    end
   end
 
   assign hreadyout = hreadyout_q;
   assign hresp = hresp_q;
 
   // CORE REQUEST
-  // The request and its payload ignore the AHB reset. A raised request stays up until the core
-  // acknowledges it, so the core applies the whole staged set or none of it.
+  // A raised request and its payload ignore the AHB reset, and stay until the core acknowledges
+  // it, so the core applies the whole staged set or none of it. Only the request itself takes
+  // the AHB reset at once, so that no request rises once the master may be in reset. The payload
+  // is loaded with or without it, and the staging registers clear one edge later.
   always_ff @(posedge hclk) begin
     if (!core_rst_n) begin
       core_request <= 1'b0;
-    end else if (raise) begin
+    end else if (raise && immediate_rst_n) begin
       core_request <= 1'b1;
     end else if (complete) begin
       core_request <= 1'b0;

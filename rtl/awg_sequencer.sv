@@ -50,8 +50,10 @@ module awg_sequencer (
 
   // The prefetch always wins the single port. It is pending for at most one cycle in every
   // segment of 16 or more samples, so a waiting table access is delayed by one cycle at most.
-  assign access_take = rst_n & table_request & ~table_grant & ~fetch_pending;
-  assign table_enable = rst_n & (fetch_pending | access_take);
+  // The macro's pins take no reset term. In reset the prefetch is pending and reads entry 0,
+  // and no write can be taken.
+  assign access_take = table_request & ~table_grant & ~fetch_pending;
+  assign table_enable = fetch_pending | access_take;
   assign table_address = fetch_pending ? next_index : table_index;
 
   awg_sram_256x32 u_table (

@@ -88,55 +88,66 @@ module awg_top #(
 
   // RESETS
   logic core_rst_sync_n;           // core_rst_n in core_clk
-  logic stream_core_rst_sync_n;    // core_rst_n or s_aresetn in core_clk
-  logic stream_rst_sync_n;         // s_aresetn or core_rst_n in s_clk
-  logic ahb_rst_sync_n;            // hresetn in hclk
-  logic ahb_core_rst_sync_n;       // core_rst_n in hclk
+  logic stream_core_rst_sync_n;    // core_rst_n or s_aresetn in core_clk, asserted at an edge
+  logic stream_rst_sync_n;         // s_aresetn or core_rst_n in s_clk, asserted at an edge
+  logic ahb_rst_sync_n;            // hresetn in hclk, asserted at an edge
+  logic ahb_immediate_rst_n;       // hresetn in hclk, for the AHB response and the core request
+  logic ahb_core_rst_sync_n;       // core_rst_n in hclk, asserted at an edge
   logic init_rst_sync_n;           // hresetn and core_rst_n in hclk
   logic stream_or_core_rst_n;
 
   assign stream_or_core_rst_n = s_aresetn & core_rst_n;
 
+  // Where a reset is also a term in the logic of registers that it does not clear, the domain
+  // takes the output asserted at an edge, so that an assertion close to that edge cannot reach
+  // those registers on different sides of it. The converter port, the AHB response and the core
+  // request must stop at the first edge, so they take the output asserted at once.
   awg_reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (core_rst_sync_n)
+    .clk              (core_clk),
+    .async_rst_n      (core_rst_n),
+    .test_mode        (test_mode),
+    .sync_rst_n       (core_rst_sync_n),
+    .registered_rst_n ()
   );
 
   awg_reset_sync u_stream_core_reset_sync (
-    .clk         (core_clk),
-    .async_rst_n (stream_or_core_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (stream_core_rst_sync_n)
+    .clk              (core_clk),
+    .async_rst_n      (stream_or_core_rst_n),
+    .test_mode        (test_mode),
+    .sync_rst_n       (),
+    .registered_rst_n (stream_core_rst_sync_n)
   );
 
   awg_reset_sync u_stream_reset_sync (
-    .clk         (s_clk_root),
-    .async_rst_n (stream_or_core_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (stream_rst_sync_n)
+    .clk              (s_clk_root),
+    .async_rst_n      (stream_or_core_rst_n),
+    .test_mode        (test_mode),
+    .sync_rst_n       (),
+    .registered_rst_n (stream_rst_sync_n)
   );
 
   awg_reset_sync u_ahb_reset_sync (
-    .clk         (hclk_root),
-    .async_rst_n (hresetn),
-    .test_mode   (test_mode),
-    .sync_rst_n  (ahb_rst_sync_n)
+    .clk              (hclk_root),
+    .async_rst_n      (hresetn),
+    .test_mode        (test_mode),
+    .sync_rst_n       (ahb_immediate_rst_n),
+    .registered_rst_n (ahb_rst_sync_n)
   );
 
   awg_reset_sync u_ahb_core_reset_sync (
-    .clk         (hclk_root),
-    .async_rst_n (core_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (ahb_core_rst_sync_n)
+    .clk              (hclk_root),
+    .async_rst_n      (core_rst_n),
+    .test_mode        (test_mode),
+    .sync_rst_n       (),
+    .registered_rst_n (ahb_core_rst_sync_n)
   );
 
   awg_reset_sync u_init_reset_sync (
-    .clk         (hclk_root),
-    .async_rst_n (init_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (init_rst_sync_n)
+    .clk              (hclk_root),
+    .async_rst_n      (init_n),
+    .test_mode        (test_mode),
+    .sync_rst_n       (init_rst_sync_n),
+    .registered_rst_n ()
   );
 
   // STREAM AND FILL
@@ -356,6 +367,7 @@ module awg_top #(
   ) u_regs (
     .hclk               (hclk_root),
     .rst_n              (ahb_rst_sync_n),
+    .immediate_rst_n    (ahb_immediate_rst_n),
     .core_rst_n         (ahb_core_rst_sync_n),
     .init_rst_n         (init_rst_sync_n),
     .scan_en            (scan_en),

@@ -151,6 +151,32 @@ patch = "tests/faults/lane_carry.patch"
 fails = "bench"
 
 [[fault]]
+name = "clear_drops_event"
+patch = "tests/faults/clear_drops_event.patch"
+fails = "bench:run/test=counters"
+
+[[fault]]
+name = "refused_read_clears"
+patch = "tests/faults/refused_read_clears.patch"
+fails = "bench:run/test=counters"
+
+[[fault]]
+name = "clear_one_edge_early"
+patch = "tests/faults/clear_one_edge_early.patch"
+fails = "bench:run/test=counters"
+
+[[fault]]
+name = "dac_data_no_reset"
+patch = "tests/faults/dac_data_no_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "stream_reset_at_once"
+patch = "tests/faults/stream_reset_at_once.patch"
+command = "make split-bench"
+says = "FAIL s_aresetn_block"
+
+[[fault]]
 name = "scan_link_cut"
 build = "python3 tests/faults/break_scan_chain.py build/flow/7_eco.v link"
 command = "make own-scan"

@@ -128,11 +128,21 @@
     mon_group++;
   endtask
 
+  // dac_data is zero whenever dac_valid is low, from the first core edge under
+  // core_rst_n on. From a random start the mux can take a few edges to pass a
+  // clock, so the check is armed after eight edges under the reset.
+  localparam int PORT_RESET_EDGES = 8;
+
+  int core_reset_edges = 0;
+
   task automatic monitor_edge();
     logic valid;
     logic [55:0] data;
     valid = dac_valid;
     data = dac_data;
+    if (core_rst_n === 1'b0 && core_reset_edges < PORT_RESET_EDGES) core_reset_edges++;
+    if (core_reset_edges == PORT_RESET_EDGES && valid !== 1'b1 && data !== 56'h0)
+      fail($sformatf("dac_data not zero with dac_valid low: %s", group_text(valid, data)));
     if (rate_on) begin
       rate_edges++;
       if (valid === 1'b1) rate_samples += 4;

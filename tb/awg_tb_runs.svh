@@ -413,6 +413,8 @@
     // reset in the middle of block 1, while it fills half 1
     while (stream_position < 1 + BLOCK + run_value(1)) @(posedge stream_clk);
     hclk_wait(1);
+    if (mon_mode != MON_STREAM || dac_valid !== 1'b1 || dac_data === 56'h0)
+      fail($sformatf("core reset run: not playing when core_rst_n falls: %s", group_text(dac_valid, dac_data)));
     core_rst_n = 1'b0;
     monitor_off();
     core_wait(3);

@@ -13,17 +13,19 @@ module awg_control_tb;
   always #444 clk = ~clk;
 
   awg_reset_sync u_s_reset_sync (
-    .clk         (s_clk),
-    .async_rst_n (reset_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (s_rst_n)
+    .clk              (s_clk),
+    .async_rst_n      (reset_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (),
+    .registered_rst_n (s_rst_n)
   );
 
   awg_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .async_rst_n (reset_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (rst_n)
+    .clk              (clk),
+    .async_rst_n      (reset_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (rst_n),
+    .registered_rst_n ()
   );
 
   // STREAM, FILL, MEMORY AND SEQUENCER

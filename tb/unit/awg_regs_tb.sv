@@ -48,36 +48,41 @@ module awg_regs_tb;
   logic hresetn = 1'b0;
   logic core_rst_n = 1'b0;
   logic ahb_rst_n;
+  logic ahb_immediate_rst_n;
   logic ahb_core_rst_n;
   logic init_rst_n;
   logic core_rst_sync_n;
 
   awg_reset_sync u_ahb_reset_sync (
-    .clk         (hclk),
-    .async_rst_n (hresetn),
-    .test_mode   (1'b0),
-    .sync_rst_n  (ahb_rst_n)
+    .clk              (hclk),
+    .async_rst_n      (hresetn),
+    .test_mode        (1'b0),
+    .sync_rst_n       (ahb_immediate_rst_n),
+    .registered_rst_n (ahb_rst_n)
   );
 
   awg_reset_sync u_ahb_core_reset_sync (
-    .clk         (hclk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (ahb_core_rst_n)
+    .clk              (hclk),
+    .async_rst_n      (core_rst_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (),
+    .registered_rst_n (ahb_core_rst_n)
   );
 
   awg_reset_sync u_init_reset_sync (
-    .clk         (hclk),
-    .async_rst_n (hresetn | core_rst_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (init_rst_n)
+    .clk              (hclk),
+    .async_rst_n      (hresetn | core_rst_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (init_rst_n),
+    .registered_rst_n ()
   );
 
   awg_reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (core_rst_sync_n)
+    .clk              (core_clk),
+    .async_rst_n      (core_rst_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (core_rst_sync_n),
+    .registered_rst_n ()
   );
 
   // DEVICES UNDER TEST
@@ -139,6 +144,7 @@ module awg_regs_tb;
   ) u_regs (
     .hclk               (hclk),
     .rst_n              (ahb_rst_n),
+    .immediate_rst_n    (ahb_immediate_rst_n),
     .core_rst_n         (ahb_core_rst_n),
     .init_rst_n         (init_rst_n),
     .scan_en            (1'b0),

@@ -22,17 +22,19 @@ module awg_stream_rx_tb;
   assign either_reset_n = stream_reset_n & core_reset_n;
 
   awg_reset_sync u_s_reset_sync (
-    .clk         (s_clk),
-    .async_rst_n (either_reset_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (s_rst_n)
+    .clk              (s_clk),
+    .async_rst_n      (either_reset_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (),
+    .registered_rst_n (s_rst_n)
   );
 
   awg_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .async_rst_n (either_reset_n),
-    .test_mode   (1'b0),
-    .sync_rst_n  (rst_n)
+    .clk              (clk),
+    .async_rst_n      (either_reset_n),
+    .test_mode        (1'b0),
+    .sync_rst_n       (),
+    .registered_rst_n (rst_n)
   );
 
   // DUT
@@ -62,10 +64,6 @@ module awg_stream_rx_tb;
     end
   endtask
 
-  always @(negedge either_reset_n) begin
-    expected.delete();
-  end
-
   // SOURCE
   int valid_percent = 70;
   logic [63:0] sequence_number = 64'd0;
@@ -77,7 +75,11 @@ module awg_stream_rx_tb;
     s_axis_tlast = 1'b0;
   end
 
+  // A side in reset drops every word, up to one taken at the first edge after the reset
   always @(posedge s_clk) begin
+    if (!s_rst_n) begin
+      expected.delete();
+    end
     if (s_axis_tvalid & s_axis_tready) begin
       expected.push_back({s_axis_tlast, s_axis_tdata});
       pushed++;
@@ -108,6 +110,9 @@ module awg_stream_rx_tb;
 
   always @(posedge clk) begin
     logic [64:0] front;
+    if (!rst_n) begin
+      expected.delete();
+    end
     if (!rst_n & fifo_valid) begin
       fail("fifo_valid high in core reset");
     end
@@ -126,18 +131,23 @@ module awg_stream_rx_tb;
   end
 
   // GRAY POINTERS CHANGE ONE BIT A CYCLE
+  // Judged once each side has been reset, since the synchronizers' registered outputs start unknown
   logic [4:0] write_gray_last = '0;
   logic [4:0] read_gray_last = '0;
+  logic       write_side_reset = 1'b0;
+  logic       read_side_reset = 1'b0;
 
   always @(posedge s_clk) begin
-    if (s_rst_n & ($countones(dut.write_gray ^ write_gray_last) > 1)) begin
+    if (write_side_reset & s_rst_n & ($countones(dut.write_gray ^ write_gray_last) > 1)) begin
       fail("write pointer changed more than one bit");
     end
     write_gray_last <= dut.write_gray;
+    if (!s_rst_n) write_side_reset <= 1'b1;
   end
 
   always @(posedge clk) begin
-    if (rst_n & ($countones(dut.read_gray ^ read_gray_last) > 1)) begin
+    if (!rst_n) read_side_reset <= 1'b1;
+    if (read_side_reset & rst_n & ($countones(dut.read_gray ^ read_gray_last) > 1)) begin
       fail("read pointer changed more than one bit");
     end
     read_gray_last <= dut.read_gray;
