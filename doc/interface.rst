@@ -184,12 +184,12 @@ and a hold uncertainty of 8 ps.
      - Min delay
      - Driver, load
    * - ``dac_*``, F1
-     - ``dac_clk``, 200 ps after the block's clock pins
+     - the converter's capture clock, 200 ps after the block's clock pins
      - 65% of 0.8889 ns (578 ps)
      - 0
      - BUFx4, 20 fF
    * - ``dac_*``, F2
-     - ``dac_clk``, 200 ps after the block's clock pins
+     - the converter's capture clock, 200 ps after the block's clock pins
      - 65% of 1.0173 ns (661 ps)
      - 0
      - BUFx4, 20 fF
@@ -247,7 +247,7 @@ The register file is an AHB-Lite slave on hclk. A transfer is taken in its addre
 edge that ends its data phase.
 
 * Only word accesses are legal (``hsize`` = 3'b010, ``haddr[1:0]`` = 0). Any other size or
-  alignment answers ERROR with no effect.
+  alignment answers ERROR with no effect and no wait state before the ERROR.
 * ERROR is the usual two-cycle response: ``hreadyout`` low with ``hresp`` high, then both high.
 * Unmapped addresses read 0 and ignore writes, with OKAY.
 * Local accesses (STATUS, MODE read, CTRL read, staging registers) complete with no wait state.
@@ -272,8 +272,7 @@ crossing whose payload is held. Only one is in flight at a time.
    * - MODE write
      - accepted only when the core is idle (see `Mode select`_)
    * - COUNTERS read
-     - both counts read in core_clk, and from release 1.1 cleared in the same core cycle (see
-       `COUNTERS`_)
+     - both counts read in core_clk and cleared in the same core cycle (see `COUNTERS`_)
    * - TABLE read or write
      - one access to the segment table macro
 
@@ -292,14 +291,21 @@ When the late acknowledge arrives, ``CORE_BUSY`` clears and ``STATUS.LATE_DONE``
 access took effect. After ``CORE_BUSY`` clears, LATE_DONE set means that the late access took
 effect and LATE_DONE clear means that the core refused it, so firmware clears LATE_DONE while
 ``CORE_BUSY`` is 1. A late access takes its full effect, so a late MODE write that the core
-accepts changes the select at that point, and a late COUNTERS read clears the counts (release
-1.1) although its data never reaches the bus.
+accepts changes the select at that point, and a late COUNTERS read clears the counts although
+its data never reaches the bus.
 
-While core_rst_n is asserted, as the register file sees it through its synchronizer, a core
-access answers ERROR with no effect after four wait states. The wait lets an access that meets
-the end of the reset go ahead once the synchronized reset clears. A request that is up when
-core_rst_n asserts is dropped on both sides. Its access, if still on the bus, answers ERROR, and
-LATE_DONE is not set.
+The register file sees core_rst_n from the first hclk edge after the assertion to the second hclk
+edge after the release. Meanwhile a core access answers ERROR with no effect after four wait
+states. The wait lets an access that meets the end of the reset go ahead once the register file
+sees the release. A request raised by the first hclk edge after the assertion is dropped on both
+sides. Its access, if still on the bus, answers ERROR, and LATE_DONE is not set.
+
+If its acknowledge has reached the register file by the first hclk edge after the assertion,
+the access completes normally, because the core keeps its response through the reset (a COUNTERS
+read returns OKAY with the counts from before the reset). A core access that meets the assertion
+and answers ERROR may still have been performed by the core, so a TABLE write answered ERROR this
+way may have reached the macro, and so may a timed-out TABLE write that core_rst_n ends. Any
+other such access has no effect.
 
 Registers
 =========
@@ -362,7 +368,7 @@ Offsets are byte offsets on ``haddr``. Staged registers are read back as staged,
      - any write applies the staged set, reads 0
    * - 0x024
      - COUNTERS
-     - RO, core access on read, cleared by the read from release 1.1
+     - RO, core access on read, cleared by the read
      - 0 (core_rst_n)
      - [15:0] underflow count, [31:16] framing-error count
    * - 0x100 + 4t
@@ -381,18 +387,19 @@ Offsets are byte offsets on ``haddr``. Staged registers are read back as staged,
      - not reset
      - segment table entry i = 0..255
 
-Unused bits read 0 and ignore writes. The equalizer taps are decoded for t = 0..7. Taps with
-t >= ``EQ_TAPS`` read 0 and ignore writes. The TABLE entry format and the FTW, PHASE, MOD and tap
-arithmetic are in the specification (Segments, Accumulator, Sine lane, Equalizer). The SRAM
-contents are not reset, so firmware writes every entry it uses.
+Unused bits read 0 and ignore writes. Writes to read-only registers are local and ignored with
+OKAY. The equalizer taps are decoded for t = 0..7. Taps with t >= ``EQ_TAPS`` read 0 and ignore
+writes, and count as staging registers under `Core accesses`_. The TABLE entry format and the
+FTW, PHASE, MOD and tap arithmetic are in the specification (Segments, Accumulator, Sine lane,
+Equalizer). The SRAM contents are not reset, so firmware writes every entry it uses.
 
 CTRL
 ----
 
-CTRL lives in the core and reads back through synchronizers, so a read just after a write may
-return the old value for a few hclk cycles. Every write carries both bits. To change
-SYNC_APPLY alone, write RUN with its current value. Run control is defined in the specification
-(Run control).
+CTRL lives in the core and reads back through synchronizers. A read returns CTRL and STATUS bits
+0 to 5 as the core held them at the hclk edge before the one that takes its address phase. Every
+write carries both bits. To change SYNC_APPLY alone, write RUN with its current value. Run
+control is defined in the specification (Run control).
 
 STATUS
 ------
@@ -444,8 +451,9 @@ STATUS
      - CORE_RESET
      - core_rst_n is asserted, as seen in hclk
 
-Bits 0 to 5 come from core_clk through synchronizers and, like CTRL, read 0 while core_rst_n is
-asserted.
+Bits 0 to 5 come from core_clk through synchronizers (see `CTRL`_). They and CTRL read 0 in a
+read whose address phase ends between the second hclk edge after core_rst_n asserts and the third
+after it rises, both included.
 Bits 9 to 11 are reset only by the init. A late completion that sets bit 6 in the same cycle as
 a W1C write to it leaves the bit set.
 
@@ -479,10 +487,10 @@ Two kinds of read clear the counts without returning them:
   ``STATUS.LATE_DONE`` is then set as for any late access that took effect. LATE_DONE set after
   a timed-out COUNTERS read means that the counts up to its completion were lost.
 * A read whose request is up when hresetn asserts. The transfer is dropped, but the request
-  completes in the core and clears the counts. If it completes before hresetn ends, LATE_DONE
-  stays clear, because hresetn holds it clear. The first COUNTERS read after any hresetn may
-  therefore lack counts, and firmware treats it as a partial frame. If the request is still up
-  when hresetn ends, it is a timed-out read as above.
+  completes in the core and clears the counts. If it
+  completes before hresetn ends, LATE_DONE stays clear, because hresetn holds it clear. The first
+  COUNTERS read after any hresetn may therefore lack counts, and firmware treats it as a partial
+  frame. If the request is still up when hresetn ends, it is a timed-out read as above.
 
 Mode select
 -----------
@@ -520,8 +528,10 @@ Writing the current value follows the same rules.
 Resets seen at the ports
 ========================
 
-Each reset is asserted asynchronously and released synchronously in its own domain. The
-specification (Resets) says what each one clears.
+Each reset is asserted asynchronously and released synchronously. The port outputs that it
+affects go idle at the first edge of their clock after the assertion. The specification (Resets)
+says what each reset clears and at which edge. Each reset must be held asserted for at least two
+cycles of the slowest clock that it clears: 8 ns for core_rst_n and hresetn, 4 ns for s_aresetn.
 
 .. list-table::
    :header-rows: 1
@@ -533,21 +543,25 @@ specification (Resets) says what each one clears.
      - AHB port
    * - core_rst_n
      - ``dac_valid`` and ``dac_data`` are 0 from the first core edge. ``dac_sync`` is ignored.
-     - ``s_axis_tready`` is low.
-     - Local accesses are served. Core accesses answer ERROR with no effect (see `Core
-       accesses`_), so a refused COUNTERS read clears nothing. STATUS reads CORE_RESET = 1.
+     - ``s_axis_tready`` is low from the first s_clk edge after the assertion.
+     - Local accesses are served. While the register file sees the reset, STATUS reads
+       CORE_RESET = 1 and core accesses answer ERROR with no effect, apart from one that meets
+       the assertion (see `Core accesses`_). A refused COUNTERS read clears nothing.
    * - s_aresetn
      - Playback goes on.
-     - ``s_axis_tready`` is low. The half being filled is dropped.
+     - ``s_axis_tready`` is low from the first s_clk edge after the assertion. The half being
+       filled is dropped.
      - Unaffected.
    * - hresetn
      - Playback goes on with the active settings.
      - Unaffected.
-     - No transfer is taken and ``hreadyout`` is low. LATE_DONE and the time-out state clear,
-       and the staging registers clear once no request is up. A core access in flight is dropped
-       on the bus, and a request it has raised completes in the core (see `Requests that
-       meet`_). From release 1.1 a COUNTERS read that completes this way clears the counts
-       unread (see `COUNTERS`_).
+     - ``hreadyout`` and ``hresp`` are low from the first hclk edge after the assertion, and no
+       transfer is taken after it. A transfer whose address phase ends at that edge has no
+       effect. It raises no request, and its data phase is cut. LATE_DONE and the time-out
+       state clear, and the staging registers clear once no request is up. A core access in
+       flight is dropped on the bus, and a request it has raised completes in the core (see
+       `Requests that meet`_). A COUNTERS read that completes this way clears the counts unread
+       (see `COUNTERS`_).
 
 An access in the first cycle after a reset ends is served as follows.
 
@@ -555,12 +569,12 @@ An access in the first cycle after a reset ends is served as follows.
   the register file waits up to four wait states for its synchronized view of the reset to
   clear. A MODE write is the exception. It is refused while ``STATUS.IDLE`` still reads 0, which
   lasts about four hclk cycles after the release, so firmware waits for IDLE first.
-* After hresetn: ``hreadyout`` stays low for two hclk cycles after hresetn rises, while the
-  synchronizer releases the register file, and rises at the third hclk edge. The first transfer
+* After hresetn: ``hreadyout`` is low after the first and second hclk edges after hresetn rises
+  and rises at the third, which also holds for a pulse between two edges. The first transfer
   waits for it and is then served normally.
-* After s_aresetn or core_rst_n: ``s_axis_tready`` rises once both sides of the FIFO have left
-  reset. A word offered earlier waits. The first words are discarded up to and including the next
-  ``tlast``.
+* After s_aresetn or core_rst_n: ``s_axis_tready`` rises at the second s_clk edge after the later
+  of the two resets rises. A word offered earlier waits. The first words are discarded up to and
+  including the next ``tlast``.
 
 Requests that meet
 ==================
@@ -578,7 +592,8 @@ is free, either outcome is correct and a testbench must accept both.
      - The prefetch has priority on the table macro, and the AHB access waits at most one core
        cycle (two if it is raised in the cycle of the previous grant). A write to the entry that
        was already prefetched makes the sequencer fetch it again. The old or the new entry is
-       played (order free). The entry playing now is not changed until its next pass.
+       played (order free). An entry whose write was answered OKAY before the entry begins is
+       played with the new value. The entry playing now is not changed until its next pass.
    * - TABLE read or write and any prefetch
      - The access takes the next free cycle of the macro.
    * - apply while playing
@@ -600,14 +615,15 @@ is free, either outcome is correct and a testbench must accept both.
      - The pending set is cleared and the active settings return to their reset values.
    * - hresetn with an apply pending, or with an apply in flight
      - A pending set is kept and activates as usual. An apply whose transfer had not yet raised
-       its request is dropped with no effect. An apply whose request is up completes in the
-       core with the whole staged set, because the staging registers do not clear while a
-       request is up. If the request is still up when hresetn ends, CORE_BUSY reads 1 until the
-       acknowledge and LATE_DONE is then set. If it completes during hresetn, LATE_DONE is not
-       set. Either way the staging registers clear once the request has dropped.
+       its request when hresetn asserts is dropped with no effect. An apply whose request is up
+       completes in the core with the whole staged set, because the staging registers do not
+       clear while a request is up. If the request is still up when hresetn ends,
+       CORE_BUSY reads 1 until the acknowledge and LATE_DONE is then set. If it completes during
+       hresetn, LATE_DONE is not set. Either way the staging registers clear once the request has
+       dropped.
    * - RUN = 1 written while draining
      - The engine is armed at once. A ``dac_sync`` registered before the drain ends is ignored,
-       and the first one after it starts playback.
+       and the next one starts playback (specification, Run control).
    * - RUN = 0 written while draining
      - The drain goes on. An armed engine is disarmed.
    * - RUN = 1 written while playing or armed
@@ -622,13 +638,12 @@ is free, either outcome is correct and a testbench must accept both.
      - The half being filled is dropped and refilled from word 0 of the next block. Ready and
        playing halves are kept.
    * - COUNTERS read and an underflow or framing error in the core cycle of the read
-     - Release 1.0: the event is in the next read's count, as the counts are not cleared.
-       Release 1.1: the read returns the counts from before that cycle, and the event is the
-       first count of the next read.
+     - The read returns the counts from before that cycle, and the event is the first count of
+       the next read.
    * - hresetn with a COUNTERS read in flight
-     - Release 1.0: no effect on the counts. Release 1.1: a read whose request was raised
-       completes in the core and clears the counts. If it completes during hresetn, LATE_DONE is
-       not set and the first COUNTERS read after hresetn lacks those counts (see `COUNTERS`_).
+     - A read whose request was raised completes in the core and clears the counts. If it
+       completes during hresetn, LATE_DONE is not set and the first COUNTERS read after hresetn
+       lacks those counts (see `COUNTERS`_).
    * - core access after a time-out
      - ERROR after one wait state, no effect, until the outstanding request completes (see
        `Core accesses`_). A COUNTERS read refused this way clears nothing.

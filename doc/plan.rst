@@ -62,7 +62,8 @@ because the flow and the constraints find cells by them.
    * - ``u_*_reset_sync``
      - ``awg_reset_sync``
      - each domain
-     - asynchronous assertion, synchronous release, released while ``test_mode`` is 1
+     - asynchronous assertion and synchronous release, with a second output asserted at the
+       first edge, both released while ``test_mode`` is 1
    * - ``u_stream_rx``
      - ``awg_stream_rx``
      - s_clk, core_clk
@@ -404,7 +405,8 @@ Clocks and the clock mux
 
 All sources are asynchronous to each other. core_clk is the output net of the mux and is not a
 clock of its own in the constraints. ``dac_clk`` is a virtual clock for the converter port with
-the period of the mode's core clock and a source latency of 0.2 ns.
+the period of the mode's core clock and no latency. The port delays are stated against the
+block's clock pins and already hold the converter's 200 ps (see `Converter port`_).
 
 The mux ends in one AND-OR kit cell, ``u_clock_mux/u_final_gate`` (``AO222x2_ASAP7_75t_SL``):
 
@@ -514,7 +516,8 @@ table says what each reset does when it is asserted alone.
      - datapath, sequencer (run state, armed, pending apply), fill, FIFO read side, active
        settings (to their reset values), counters
      - ``s_axis_tready`` is low (the FIFO write side is held cleared through a synchronized copy).
-       AHB accesses that need the core answer ERROR with no effect. Staging registers and
+       AHB accesses that need the core answer ERROR with no effect, apart from one that meets
+       the assertion (interface specification, Core accesses). Staging registers and
        ``MODE.SELECT`` are kept. The mux keeps running.
    * - s_aresetn
      - receiver, FIFO write side, FIFO read side (through a synchronized copy)
@@ -529,6 +532,30 @@ table says what each reset does when it is asserted alone.
    * - both hresetn and core_rst_n (init)
      - all of the above, ``MODE.SELECT``, the mux enables
      - core_clk restarts on clk_a.
+
+Every reset synchronizer has two outputs with the same release, at the second edge of its clock
+after the reset ends. ``sync_rst_n`` is asserted at once and ``registered_rst_n`` at the first edge
+after the assertion. Logic that a reset does not clear may take that reset as a term only through
+``registered_rst_n``, so that an assertion close to an edge cannot reach two registers on
+different sides of that edge. The domains use them as follows.
+
+* core_clk. The datapath, sequencer, fill half state and core configuration take core_rst_n at
+  once and clear at the first core edge after the assertion, so ``dac_valid`` and ``dac_data``
+  are 0 from that edge. The FIFO read side and the fill's framing take s_aresetn and core_rst_n
+  together through ``registered_rst_n`` and clear one core edge later.
+* s_clk. The FIFO write side and ``s_axis_tready`` take s_aresetn and core_rst_n together through
+  ``registered_rst_n``. ``s_axis_tready`` is low from the first s_clk edge after the assertion,
+  and the write side clears at the second.
+* hclk. The register file takes hresetn through ``registered_rst_n`` and clears at the second
+  hclk edge after the assertion. ``hreadyout``, ``hresp`` and the core request take
+  ``sync_rst_n``, so the response is low from the first edge and no request rises at or after
+  it. A request's payload is loaded with or without the reset, and the staging registers clear
+  one edge later, so a request that rises carries the whole staged set. The register file takes
+  core_rst_n through ``registered_rst_n`` too, so it sees the core reset from the first hclk edge
+  after the assertion.
+
+The enables of the segment table macro take no reset term. While the core is in reset the
+prefetch is pending and reads entry 0, and no table write is taken.
 
 Both sides of every crossing are cleared when either side is reset, so no half-finished
 handshake survives. The one exception is a core request raised before hresetn, which stays up
@@ -561,8 +588,9 @@ synchronizer. Every write of ``CTRL`` reaches the core, including a write of RUN
 * RUN written 0 while playing stops reads at once. The last SRAM capture is at the edge R at
   which the sequencer takes the write, and the pipeline then drains. The last group leaves the
   port at edge R + 18 and ``dac_valid`` falls at R + 19. The sequencer stays busy until R + 20,
-  where the drain ends, and ``STATUS.IDLE`` rises after that. RUN written 0 while armed
-  disarms.
+  where the drain ends, and ``STATUS.IDLE`` rises after that. A ``dac_sync`` registered at or
+  before R + 19 is ignored, and one registered at R + 20 can start an armed engine. RUN written 0
+  while armed disarms.
 * While playing, ``dac_sync`` only times synchronized applies.
 
 The output rate never drops while running. One sample is read or one zero is fed in every cycle,
@@ -572,7 +600,8 @@ At the end of a pass of the half (the wrap after an entry with last set), the se
 the other half if it is ready. The old half is then released (not ready, free to fill), and entry
 0 of the new half plays. The sequencer reads only a half that is marked ready and owns it until
 it swaps away. It takes the halves strictly in the order 0, 1, 0, 1, which is the fill order. A
-stop keeps the half that was playing, and the next start plays it again from entry 0.
+stop keeps the half that was playing, and the next start plays it again from entry 0. A stop at
+the last read of a pass also keeps that half, with no swap, release or replay.
 
 Underflow
 =========
@@ -588,9 +617,8 @@ An underflow is counted when playback has no ready half to move to. The output n
   again from entry 0.
 
 The underflow counter (16 bits, saturating) counts one for each start with no ready half and one
-for each replay. It is read in ``COUNTERS`` and cleared by core_rst_n. In release 1.0 nothing
-else clears it. From release 1.1 the core access that serves a ``COUNTERS`` read also clears it,
-in the cycle in which it returns the count, and an underflow in that cycle is the first count of
+for each replay. It is read in ``COUNTERS`` and cleared by core_rst_n and by the core access that
+serves a ``COUNTERS`` read, in the cycle in which it returns the count, and an underflow in that cycle is the first count of
 the next read. Reads that clear the counts without returning them (a read that times out, or one
 in flight at hresetn) are defined in the interface specification (COUNTERS).
 
@@ -601,17 +629,19 @@ The stream is framed in blocks of 1,024 words, one half each (4,096 samples), wi
 ``s_axis_tlast`` on word 1,023. The fill order after a reset is half 0, then 1, 0, 1 and so on. A
 half is filled only when it is neither ready nor owned by the sequencer. Otherwise the FIFO fills
 up and ``s_axis_tready`` falls. The fill writes one word per core cycle while the FIFO holds data
-and the target half is writable. ``s_axis_tready`` is high when the FIFO is not full and neither
-side is in reset.
+and the target half is writable. ``s_axis_tready`` is high when the FIFO is not full and its write
+side is out of reset.
 
-The half is marked ready when word 1,023, carrying ``tlast``, is written.
+When the FIFO is empty and the target half is writable, the fill takes a word at the third or
+fourth core edge after the s_clk edge that took it. The fill marks a half ready at the edge at
+which it takes the half's last word, word 1,023 with ``tlast``.
 
 A framing error is ``tlast`` on any other word, or word 1,023 without ``tlast``. The half is then
 not marked ready and the framing-error counter (16 bits, saturating) counts one. The controller
 refills the same half from word 0. If the offending word carried ``tlast`` the next word is word
 0 at once. Otherwise the words up to and including the next ``tlast`` are discarded first. The
-framing-error counter is read and cleared with the underflow counter, in release 1.0 by
-core_rst_n alone and from release 1.1 also by each ``COUNTERS`` read (see Underflow).
+framing-error counter is read and cleared with the underflow counter, by core_rst_n and by each
+``COUNTERS`` read (see Underflow).
 
 A source that starts at a block boundary after a reset must first send one framing word with
 ``tlast`` (any data), because that word ends the discard.
@@ -910,13 +940,11 @@ the typical-only view, so this is an estimate.
 Trunk rule
 ----------
 
-The trunk carries core_clk from its driver beside the mux to the two root buffers, 79 um on M6
-and M7. Release 1.0 drew it 64 nm wide, twice the 32 nm minimum of those layers. The kit forbids
-a width that is an even multiple of the minimum on M4 to M7 (``M6.W.3``, ``M7.W.3``), and the
-technology LEF's width table for M6 and M7 holds only 32, 160, 288, 416 and 544 nm. From release
-1.2 the trunk is drawn at the default 32 nm with the doubled spacing of 64 nm kept (rule
-``clock_trunk_default_width``). flow/cts.tcl still holds the 1.0 rule, so a derivative that builds
-the tree again must take this one.
+The trunk carries core_clk from its driver beside the mux to the two root buffers, about 79 um on
+M6 and M7. It is drawn at the default 32 nm with the doubled spacing of 64 nm (rule
+``clock_trunk``). A wider trunk at twice the minimum would be an even multiple of the minimum,
+which the kit forbids on M4 to M7 (``M6.W.3``, ``M7.W.3``), and the technology LEF's width table
+for M6 and M7 holds only 32, 160, 288, 416 and 544 nm.
 
 We chose the width from the trunk's delay:
 
@@ -924,10 +952,9 @@ We chose the width from the trunk's delay:
   0.96 kohm. A 64 nm wire would have about half of that.
 * The trunk's wire holds about 8 fF and each root buffer (BUFx24) 2.3 fF. The Elmore delay to
   the far root is therefore at most about 9 ps at 32 nm, against 4 ps at 64 nm.
-* The extraction rules give each layer one resistance per unit length whatever the width, so
-  releases 1.0 and 1.1 were already timed with the 32 nm resistance. The extracted trunk delay
-  (driver output to root buffer input, F1 at SS) is 7.5 ps in 1.1 and 7.8 ps in 1.2, where the
-  route is 1.3 um longer.
+* The extraction rules give each layer one resistance per unit length whatever the width. The
+  extracted trunk delay (driver output to root buffer input, F1 at SS) was 7.8 ps in release 1.2
+  (runs/release-1.2.rst).
 * The largest change that the narrow trunk can bring is a few ps of insertion delay, against 82 ps
   of room under the 350 ps limit and 33 ps of F1 converter output setup slack. A later core_clk
   costs the converter outputs setup slack and the dac_sync input hold slack, and gives the same
