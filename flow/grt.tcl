@@ -40,16 +40,24 @@ check_constraints
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
 # ELECTRICAL REPAIR
-repair_design
+# Repair can put a buffer on a long net over a macro row, farther from a free
+# site than the legalizer reaches by default (500 sites, 100 rows). Over the
+# north row, whose channels are full, one slew buffer needed 35 um, so the
+# reach is widened. Only cells that are not legal move.
+set legal_reach {2000 400}
+
+# Slews after detailed route came out up to 3% over their global-route
+# estimates, so repair keeps 5% of the limit in hand.
+repair_design -slew_margin 5
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -skip_gate_cloning
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # PORT DRIVERS

@@ -9,23 +9,26 @@ module awg_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
+      stage2 <= stage1;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage2 <= stage1;
+    stage3 <= stage2;
   end
 
-  // Both outputs are released by stage2. sync_rst_n is asserted at once through stage1, and
-  // registered_rst_n at the first edge after the reset. Logic that a reset does not clear may
-  // use only registered_rst_n as a term, so that every register sees an assertion at one edge.
-  assign sync_rst_n = (stage1 & stage2) | test_mode;
-  assign registered_rst_n = stage2 | test_mode;
+  // Both outputs are released by stage2. registered_rst_n is held by stage3 until the first edge
+  // after the reset, so logic that the reset does not clear may use it as a term: every register
+  // then sees an assertion at the same edge.
+  assign sync_rst_n = stage2 | test_mode;
+  assign registered_rst_n = stage2 | stage3 | test_mode;
 
 endmodule
