@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed before any design work by engineers who had no part in it and worked only
 from the requirements and the plan. Each row below is a fault they showed with a concrete case,
-the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 44 are
+the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 49 are
 cases found later, in the design and its builds, which had the same treatment and are built into
-the specification.
+the specification. Rows 50 to 57 came from a review of the plan of the reset change (rows 45 to
+49) against the specification, before its layout run, and row 58 from that run.
 
 Testbench runs are those of ``make bench``, which all pass on the RTL as built, and the clock mux
 bench is ``make mux-bench``. Rows 11 to 16 name the script or constraint that builds the fix and
@@ -450,3 +451,116 @@ is made.
      - The trunk's delay and the converter port's slacks before and after, and ``make
        trunk-tracks``: 1 of the 24 tracks within two pitches of the trunk used, on 1.1 and on 1.2
        (runs/release-1.2.rst).
+   * - 45
+     - After core_rst_n, ``dac_data`` carries two more non-zero groups while ``dac_valid`` is 0,
+       because the output register has no reset and ``data_e17`` is cleared only through
+       ``valid_e16``.
+     - moderate
+     - ``dac_data`` is cleared by the core reset together with ``dac_valid``.
+     - Bench monitor in every run: ``dac_data`` is 0 whenever ``dac_valid`` is 0 once the core reset
+       has acted (core_reset failed before). Sign-off fault ``dac_data_no_reset``.
+   * - 46
+     - hresetn falls just before the hclk edge that raises an apply. The synchronized hresetn is a
+       term of ``raise`` and of ``staging_clear``, so the staging registers can clear at the edge at
+       which the request rises, and the core applies FTW 0, PHASE 0, MOD 0 and pass-through taps
+       while playing. The same window can raise the request without its payload.
+     - serious
+     - The register file takes hresetn through the synchronizer's output that asserts at an edge.
+       Only the request itself takes it at once, the payload gate has no reset term, and the staging
+       registers clear one edge later, so a request that rises carries the whole staged set.
+     - ``make split-bench``: hresetn_apply (a cleared set applied before) and hresetn_apply_at_once.
+   * - 47
+     - s_aresetn falls just before the core edge that takes word 1,023. ``fifo_valid`` has the
+       synchronized stream reset as a term, which reaches ``fill_half`` and ``half_ready`` on
+       different sides of the edge. The fill then waits for a half that the sequencer never
+       releases, until core_rst_n.
+     - serious
+     - The FIFO read side and the fill's framing take the stream reset asserted at an edge.
+     - ``make split-bench``: s_aresetn_block (0 swaps and 4 underflows in four passes before). Sign-
+       off fault ``stream_reset_at_once``.
+   * - 48
+     - core_rst_n falls just before an hclk edge while a core access waits. ``core_reset_h`` moves
+       ``bus_state`` from WAIT to ERROR, two bits at once, and sets ``hresp``, so a split gives OKAY
+       for a dropped access or a one-cycle ERROR.
+     - moderate
+     - The register file takes core_rst_n through the output that asserts at an edge.
+     - ``make split-bench``: core_rst_n_access (OKAY before).
+   * - 49
+     - The segment table macro's enables have the core reset as a term, so an assertion near an edge
+       can move chip and write enable inside the macro's setup window while an entry is written.
+     - moderate
+     - The enables take no reset term. In reset the prefetch reads entry 0 and no write is taken.
+     - Sign-off timing: every path into the macro's pins is a synchronous path with setup and hold
+       checks.
+   * - 50
+     - With hresetn taken only at an edge, a core write whose data phase meets the assertion raises
+       its request at the first edge after it, with whatever ``hwdata`` the master drives in reset.
+     - serious
+     - The request takes hresetn at once (row 46).
+     - hresetn_apply in ``make split-bench``, and the bench's ahb_reset run, which asserts hresetn
+       at 12 points across an apply.
+   * - 51
+     - The core cleared its response registers at the first core edge of core_rst_n, so an access
+       whose acknowledge had already crossed could complete with a response that was being cleared.
+       A TABLE read could answer OKAY with data 0.
+     - moderate
+     - The response registers keep their value through the core reset, and such an access completes
+       normally (interface specification, Core accesses).
+     - None. No bench case holds the acknowledge in the synchronizer at the assertion.
+   * - 52
+     - If the two outputs of one synchronizer each sample a metastable first stage at the release,
+       they can release one edge apart, and a transfer can be taken while ``hreadyout`` is still
+       forced low.
+     - moderate
+     - Both outputs are released by the second stage. The output asserted at an edge is the OR
+       of the second stage and a plain third stage, so the first stage feeds one flop only. It
+       could still fall at once if the reset came back within a cycle of its release, so a reset
+       must stay released for three cycles (interface specification, Resets seen at the ports).
+     - Bench ahb_reset (``hreadyout`` rises at the third hclk edge after the release) and the four-
+       state reset check.
+   * - 53
+     - A reset pulse shorter than one cycle of the slower clock that it clears. With core_rst_n the
+       core leaves reset while the register file still holds a request raised at the first hclk
+       edge, and runs it while the bus answers ERROR. With s_aresetn the FIFO read side leaves reset
+       before the write side has cleared.
+     - moderate
+     - Each reset must be held for two cycles of the slowest clock that it clears (interface
+       specification, Resets seen at the ports).
+     - None. The benches hold every reset longer, and a shorter pulse is outside the specification.
+   * - 54
+     - Taking hresetn only at an edge would drop ``hreadyout`` one edge later than specified.
+     - moderate
+     - ``hreadyout`` and ``hresp`` take hresetn at once.
+     - Bench ahb_reset and mode_apply, whose check of the AHB port in reset failed with the response
+       on the registered reset.
+   * - 55
+     - With the reset term removed from ``fifo_valid`` alone, a split among the read side's own
+       registers at the assertion edge can take a stale FIFO entry as word 1,023 at the next edge.
+     - moderate
+     - The whole read side takes the reset asserted at an edge, not only that term.
+     - s_aresetn_block in ``make split-bench``, and the stream unit bench (``make control-unit``).
+   * - 56
+     - A TABLE write times out because its core clock died with the access taken. Since the macro's
+       enables take no reset, the frozen access is written at the first edge of the other clock
+       after core_rst_n.
+     - minor
+     - Stated: such a write may have reached the macro (interface specification, Core accesses).
+     - None.
+   * - 57
+     - Windows that remain: an assertion inside the capture window of the registered stage can
+       resolve late, and ``dac_valid`` and ``dac_data``, both on the reset asserted at once, can
+       take the assertion edge apart for one cycle.
+     - minor
+     - Accepted. The registered stage has most of a core cycle to resolve before its loads see it.
+       The converter ignores ``dac_data`` while ``dac_valid`` is low, and a group taken at the
+       assertion edge is the last one of the reset.
+     - None.
+   * - 58
+     - The plan's output asserted at once, the first stage ANDed with the second, fed logic from
+       the first stage directly. Sign-off's crossings check requires a synchronizer's first stage
+       to feed one flop of its own clock and nothing else, and failed the core, hresetn and init
+       synchronizers on the first layout.
+     - moderate
+     - The output asserted at once is the second stage, as before, and the output asserted at an
+       edge is the OR of the second stage and a plain third stage (row 52).
+     - Sign-off's crossings check on the release layout (runs/release-1.3.rst).

@@ -9,29 +9,16 @@ each has its own stream port and converter lanes. The block runs in F1 (core on 
 what the chip must provide around each copy. Ports, registers and port timing are defined in the
 Ratnapura-AWG interface specification.
 
-Figures below name the run that made them. build-5 is the release build, one ``make signoff``
-from a clean checkout of 6dc6b17 (runs/release-1.0.rst), and build-2 the same at 2cd91cd. Their
-records are in runs/. Timing through the
-SRAMs rests on their typical-only views, and power and IR drop on the SRAM power of the limits,
-so those figures are estimates.
+Figures below name the run that made them. build-11 is the release build of release 1.3, one
+``make signoff`` from a clean checkout (runs/release-1.3.rst). Figures from build-5 are those of
+release 1.0, whose layout 1.1 and 1.2 kept (runs/release-1.0.rst). Their records are in runs/.
+Timing through the SRAMs rests on their typical-only views, and power and IR drop on the SRAM
+power of the limits, so those figures are estimates.
 
-Release 1.1 changes only the COUNTERS register (it is cleared by each read) and is an ECO on the
-1.0 layout. Its pins, outline, abstract and clock tree are those of 1.0, and its LEF is the same
-file. Its Liberty models are in views/1.1/, written by ``make eco-views`` from build/eco/9_eco,
-and ``make handoff VIEWS=build/eco/views VIEW_STAGE=build/eco/9_eco HANDOFF=build/eco/handoff``
-collects its hand-off. The figures below are those of 1.0 unless they say otherwise, and
-runs/release-1.1.rst gives 1.1's beside them.
-
-The GDS of 1.0 and of 1.1 breaks a kit rule: the core_clk trunk is drawn 64 nm wide on M6 and M7,
-twice the layers' minimum, which the kit's deck forbids (``M6.W.3``, ``M7.W.3``) and the
-technology's width table does not hold. Sign-off's drc draws a fifth of the die and missed it, so
-a chip's full DRC stops on those two GDS files. Release 1.2 clears it. It routes the trunk again
-at 32 nm with the doubled spacing kept, as a metal-only change on 1.1's layout, with the same
-cells, pins, logic and function as 1.1. Its Liberty models are in views/1.2/ (``make
-trunk-views`` from build/trunk/11_trunk), and its LEF is the same file as before. flow/cts.tcl
-stays the 1.0 script with the 64 nm rule, so a derivative that builds the clock tree again must
-take 1.2's rule (doc/plan.rst, Trunk rule). runs/release-1.2.rst gives 1.2's figures beside 1.0's
-and 1.1's.
+Release 1.3 is a new layout from RTL. Against 1.2 it mends the reset faults of
+doc/design_review.rst (rows 45 to 57): ``dac_data`` is cleared by core_rst_n, and the resets that
+other logic takes as a term assert at a clock edge. Its pins, outline and port timing are those
+of the earlier releases, and its views are in views/.
 
 Hand-off views
 ==============
@@ -254,8 +241,9 @@ Resets
    * - core_rst_n
      - core
      - Playback stops and the datapath, sequencer, fill, counters and active settings clear.
-       ``s_axis_tready`` is low and core accesses on AHB answer ERROR. ``MODE.SELECT``, the
-       staging registers and the clock mux are kept.
+       ``s_axis_tready`` is low and core accesses on AHB answer ERROR, apart from one that meets
+       the assertion (interface specification, Core accesses). ``MODE.SELECT``, the staging
+       registers and the clock mux are kept.
    * - s_aresetn
      - stream
      - The receiver and the FIFO clear. The half being filled is dropped and refilled from the
@@ -270,7 +258,10 @@ Resets
        clk_a.
 
 All three are active low, asserted asynchronously and released synchronously inside the block.
-While ``test_mode`` is 1 the reset synchronizers hold every domain released.
+Each must be held for at least two cycles of the slowest clock that it clears (8 ns for
+core_rst_n and hresetn, 4 ns for s_aresetn), and once released it must stay released for at least
+three such cycles. While ``test_mode`` is 1 the reset synchronizers
+hold every domain released.
 
 Reset order
 -----------
@@ -281,7 +272,8 @@ clk_a, so clk_b need not run yet. The three resets can then be released in any o
 
 After the release:
 
-* ``hreadyout`` is low for two hclk cycles after hresetn rises.
+* ``hreadyout`` is low after the first and second hclk edges after hresetn rises, and rises at
+  the third.
 * A MODE write is refused while ``STATUS.IDLE`` reads 0, which lasts about four hclk cycles after
   core_rst_n rises, so firmware waits for IDLE first.
 * The stream source starts with one framing word carrying ``tlast`` (see `Stream source`_).
@@ -328,8 +320,9 @@ The block expects the following of the stream source.
 * One framing word with ``tlast`` before the first block after every reset of the stream side
   (s_aresetn or core_rst_n). Its data is not used, because the block discards words up to and
   including the first ``tlast`` it sees.
-* Each word held until ``s_axis_tready`` is high. ``tready`` is low while either reset is
-  asserted and while no half of the playback memory is free.
+* Each word held until ``s_axis_tready`` is high. ``tready`` is low from the first s_clk edge
+  after either reset asserts until the second s_clk edge after both are released, and while no
+  half of the playback memory is free. A word taken at that first edge is dropped.
 * On average at least one word every four core cycles (281.25 Mword/s in F1, 245.76 Mword/s in
   F2) while playback runs through both halves, or playback underflows.
 

@@ -531,7 +531,8 @@ Resets seen at the ports
 Each reset is asserted asynchronously and released synchronously. The port outputs that it
 affects go idle at the first edge of their clock after the assertion. The specification (Resets)
 says what each reset clears and at which edge. Each reset must be held asserted for at least two
-cycles of the slowest clock that it clears: 8 ns for core_rst_n and hresetn, 4 ns for s_aresetn.
+cycles of the slowest clock that it clears (8 ns for core_rst_n and hresetn, 4 ns for
+s_aresetn), and once released it must stay released for at least three such cycles.
 
 .. list-table::
    :header-rows: 1
