@@ -2,12 +2,7 @@
 export EQ_TAPS ?= 3
 export LOGIC_VT ?= L R
 export FLOP_VT ?= R
-# ABC's delay target is for the logic between flops, so it is the F1 period
-# less a flop's clock-to-output (88 ps) and setup (42 ps), the uncertainty
-# (27 ps) and the tree's skew (30 ps). With the whole period as its target,
-# ABC may trade a 48-bit adder's depth for area (a chain of 13 MAJ cells gave
-# -113 ps at placement).
-export SYNTH_PERIOD_PS ?= 700
+export SYNTH_PERIOD_PS ?= 888.889
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 export ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
 

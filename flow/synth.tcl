@@ -81,6 +81,18 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$::env(FLOP_VT)"
 puts $handle "set_load 3.898"
 close $handle
+# The Kogge-Stone adders are mapped alone first, with no resynthesis, which
+# keeps their log-depth prefix trees. Over the whole flattened logic, ABC's
+# choices and resynthesis once turned a lane phase adder into a chain of 13
+# MAJ cells, its own critical path at 915 ps and -113 ps at placement. An
+# adder's cells are the gates between its sum bits and its a and b inputs.
+set gates {$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NOT_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_MUX_,$_BUF_}
+yosys select -set adder_sums {w:u_accum.g_lane_phase*adder.sum[*} {w:u_accum.u_loop_adder.sum[*} %u %ci*:+$gates
+yosys select -set adder_inputs {w:u_accum.g_lane_phase*adder.a[*} {w:u_accum.g_lane_phase*adder.b[*} {w:u_accum.u_loop_adder.a[*} {w:u_accum.u_loop_adder.b[*} %u %u %u %ci*:+$gates
+yosys select -set prefix_adders @adder_sums @adder_inputs %d {t:$_*} %i
+abc -script flow/abc_map.script {*}$logic_libs {*}$dont_use -constr $constraints @prefix_adders
+
+# REST OF THE LOGIC
 abc -script $::env(ABC_SCRIPT) {*}$logic_libs {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS)
 
 # NETLIST CLEAN-UP

@@ -51,7 +51,7 @@ FORCE:
 .SECONDARY:
 
 # STAGES
-$(FLOW_DIR)/synth.v: flow/synth.tcl $(FLOW_DIR)/synth.settings $(SYNTH_FILES)
+$(FLOW_DIR)/synth.v: flow/synth.tcl flow/abc_map.script $(FLOW_DIR)/synth.settings $(SYNTH_FILES)
 	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 	@grep -E " cells$$|Chip area" $(FLOW_DIR)/synth_stat.txt
 
