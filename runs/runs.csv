@@ -73,3 +73,9 @@ release-1.2b,2026-12-22,f395b79,release,7.6,0.0,3.8,0,0,13794,"signoff run signo
 ci-idle-2,2026-12-22,f395b79,ci,,,,,,,".ci/run in a fresh clone with HOME unset on build-10's machine, otherwise idle: 573 s, 12 of 12 steps passed (three lanes); beside build-10's 8-thread flow an earlier run took 481 s, 12 of 12"
 drc-draws-1.2b,2026-12-22,4821db1,signoff,,,,,0,,"signoff --only drc on build-10's 1.2 layout with seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39, 45, each in its own --out at 4 jobs, 8 to 10 min each: every draw passes (drc_violations 0); with the release run's default draw 184 of 260 windows held (scripts/drc_windows.py, runs/release-1.2-drc-windows.txt)"
 drc-draws-1.2c,2026-12-22,15a581d,signoff,,,,,0,,"signoff --only drc on build-10's 1.2 layout with seeds 53, 95, 119, 133, 135, 167, 180, 182, 183 (picked from the windows of seeds 1 to 204), 8 to 9 min each: every draw passes; with drc-draws-1.2b and the default draw, 23 draws hold 208 of 260 windows, the rest over the SRAMs and in the right-hand corners"
+reset-r1,2026-12-23,29a84f5,cts,-38.3,-76.6,9.7,,,,"first RTL of the reset mend in the working tree: the flow's check after the tree stopped in S (5736 of 5737 registers timed; response_enable's input constant under test_mode)"
+reset-r2,2026-12-23,29a84f5,route,5.94,0.0,3.76,0,0,,"working tree: global route stopped once on DPL-0036 (a slew buffer over the north SRAM row), rerun with a wider legalizer reach; routed clean, F1 +5.94 ps after swaps; sign-off failed electrical (21 pins up to 328.8 ps at SS) and crossings (a synchronizer's first stage feeding logic)"
+reset-r3,2026-12-23,93b590d,cts,-47.3,-588.1,9.6,,,,"placement -113.4 ps: ABC mapped a lane phase adder to 13 MAJ cells in series (915 ps in its own model); stopped after the tree; a clean checkout of 93b590d gave the same netlist"
+reset-r5,2026-12-23,7913186,place,-12.2,-20.1,,,,12738,"every prefix adder mapped alone and as written: -2.1 ps inside the block at placement, but starting utilization 55.18%; the release maps the accumulator's loop and lane adders alone"
+signoff-build11,2026-12-23,7913186,signoff,11.7,0.0,1.4,0,0,7904,"build-11, one make signoff THREADS=8 in a clean checkout with an empty build folder, HOME unset: 53,129 cells, utilization 54.64%, route 0 violations; SIGNOFF FAIL, 28 passed, failed electrical (slew 420.9 ps at SS on one INVx1 net), rebuilt (1.2's views in the checkout) and record (wire length 2.8% over 1.0's row); faults 8 of 8; 91 min to the verdict"
+record-1.3,2026-12-23,7913186,signoff,11.7,0.0,1.4,0,0,7904,"signoff run --record -j 7 on build-11's layout with its views committed: 29 passed, electrical failed (listed in signoff/pending); 1.3's rows written to runs/signoff.csv"

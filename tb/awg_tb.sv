@@ -125,8 +125,7 @@ module awg_tb;
   logic [64:0] stream_mem [0:16383];      // tlast and data
   logic [55:0] expect_mem [0:65535];
 
-  // The case files are read from the tree that holds this file. For release
-  // 1.1 that is the patched copy, whose tests/cases differ from the tree's.
+  // The case files are read from the tree that holds this file.
   localparam string BENCH_FILE = `__FILE__;
   localparam string BENCH_NAME = "tb/awg_tb.sv";
 
@@ -315,6 +314,10 @@ module awg_tb;
   //   s_clk and the replay period, and checks that their counts add up to
   //   every event. That some read met an event of each kind in its own
   //   cycle follows from the sweep and is not checked.
+  // - A zero-delay simulation never splits one edge between two registers,
+  //   so a reset asserted just before an edge is judged here only as a
+  //   whole. tb/awg_reset_split_tb.sv makes such splits by reaching inside
+  //   the design, which this bench may not.
 
   // RUN SELECTION
   initial begin

@@ -166,8 +166,8 @@
     ahb::expect_value(REG_STATUS, 32'h1, 32'h7);
   endtask
 
-  // The runs give the counts since the core reset. A read clears COUNTERS
-  // (release 1.1), so it must return what has been added since the last read.
+  // The runs give the counts since the core reset. A read clears COUNTERS,
+  // so it must return what has been added since the last read.
   int read_underflows = 0;
   int read_framing_errors = 0;
 
