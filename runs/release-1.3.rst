@@ -199,8 +199,8 @@ layout with build-11's views committed):
      - 294,740 um
      - 286,600 um (1.0)
 
-Not run on 1.3: ``signoff run --release`` (an item is open), seeded drc draws, ``make
-handoff-check``, and ``.ci/run`` on a fresh clone. CI's steps were each run in the working tree:
-tables, model and case checks, the mux bench, the split bench and ``make early`` and
-``make check-floorplan`` on build-11's placed database passed, and the function checks passed in
-the sign-off runs above.
+``.ci/run`` in a fresh clone of 271bb5e with HOME unset, on an otherwise idle machine: 9 of 9
+steps passed in 626 s, the split bench among them.
+
+Not run on 1.3: ``signoff run --release`` (an item is open), seeded drc draws and ``make
+handoff-check``.

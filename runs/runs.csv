@@ -79,3 +79,4 @@ reset-r3,2026-12-23,93b590d,cts,-47.3,-588.1,9.6,,,,"placement -113.4 ps: ABC ma
 reset-r5,2026-12-23,7913186,place,-12.2,-20.1,,,,12738,"every prefix adder mapped alone and as written: -2.1 ps inside the block at placement, but starting utilization 55.18%; the release maps the accumulator's loop and lane adders alone"
 signoff-build11,2026-12-23,7913186,signoff,11.7,0.0,1.4,0,0,7904,"build-11, one make signoff THREADS=8 in a clean checkout with an empty build folder, HOME unset: 53,129 cells, utilization 54.64%, route 0 violations; SIGNOFF FAIL, 28 passed, failed electrical (slew 420.9 ps at SS on one INVx1 net), rebuilt (1.2's views in the checkout) and record (wire length 2.8% over 1.0's row); faults 8 of 8; 91 min to the verdict"
 record-1.3,2026-12-23,7913186,signoff,11.7,0.0,1.4,0,0,7904,"signoff run --record -j 7 on build-11's layout with its views committed: 29 passed, electrical failed (listed in signoff/pending); 1.3's rows written to runs/signoff.csv"
+ci-idle-3,2026-12-23,271bb5e,ci,,,,,,,".ci/run in a fresh clone with HOME unset on an otherwise idle machine: 626 s, 9 of 9 steps passed (two lanes, split bench in the function lane)"
