@@ -46,11 +46,14 @@ export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 # margin for the gap between the flow's extraction and sign-off's.
 export ECO_MOVES ?= vt_swap
 export ECO_SETUP_MARGIN_PS ?= 5
-# A round before the swaps can add cells. It repairs setup in F1 and hold in
-# each mode listed, and gives a delay cell to each hold endpoint that the
-# repair leaves. No mode is listed, so the round copies the final layout
-# through, because its detailed route has not yet ended clean on this block
-# (runs/eco-2.rst). ECO_CELL_MODES="F1 F2 S" runs it.
+# A round before the swaps resizes and can add cells. It always sizes up
+# the drivers of nets with a pin within ECO_SLEW_MARGIN_PCT of MAX_SLEW_PS
+# at SS. It repairs setup in F1 and hold in each mode listed, and gives a
+# delay cell to each hold endpoint that the repair leaves. No mode is
+# listed, because the adding round has not been shown to route clean on
+# this block (runs/eco-2.rst, runs/eco-4.rst). ECO_CELL_MODES="F1 F2 S"
+# runs it. With nothing changed, the round copies the final layout through.
+export ECO_SLEW_MARGIN_PCT ?= 5
 export ECO_CELL_MODES ?=
 export ECO_HOLD_MARGIN_PS ?= 5
 export ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R

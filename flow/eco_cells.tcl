@@ -34,10 +34,11 @@ read_spef -corner fast $::env(ECO_SPEF)
 # In scan mode the flow reads s_flow.sdc, which holds the scan flops' SE
 # pins instead of scan_en, so that the registers behind the clock gates get
 # a clock edge in this timer. The clock gates' own SE pins are then left
-# without a requirement, so endpoints are not judged in that mode.
+# without a requirement, so endpoints are not judged in that mode. The
+# DRIVE session sizes drivers for slew only, with F1's constraints.
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
-read_constraints constraints/[dict get {F1 f1.sdc F2 f2.sdc S s_flow.sdc} $mode]
+read_constraints constraints/[dict get {DRIVE f1.sdc F1 f1.sdc F2 f2.sdc S s_flow.sdc} $mode]
 check_constraints [expr {$mode ne "S"}]
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -49,6 +50,122 @@ proc hold_endpoints {margin} {
     lappend pins [get_full_name [get_property $path endpoint]]
   }
   return $pins
+}
+
+# DRIVE STRENGTH FOR SLEW
+# Timing repair at global route can take buffers off a net that
+# repair_design split and leave its driver over the slew limit, which the
+# route stage does not mend. Each driver of a signal net with a pin within
+# ECO_SLEW_MARGIN_PCT of MAX_SLEW_PS at SS gets the next larger cell of its
+# function and flavour, until no such pin is left. The limit is tightened
+# by the margin in this session only. Ports, clock nets and drivers without
+# a larger cell are listed and left for sign-off to judge.
+proc slew_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      lappend pins $name $slew
+    }
+  }
+  return $pins
+}
+
+# The next larger master of the same function and flavour: the same name
+# but for the drive in 'x<drive>', the same signal pins, not a dont-use cell.
+proc larger_master {master} {
+  if {![regexp {^(.+?)x(\d+p?\d*f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive flavour]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    $mterm getName
+  }]]
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x\\d+p?\\d*f?$flavour\$" $name]} continue
+      if {[$candidate getWidth] * [$candidate getHeight] <= [$master getWidth] * [$master getHeight]} continue
+      set dont_use 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set dont_use 1
+        }
+      }
+      if {$dont_use || [get_lib_cells -quiet */$name] eq ""} continue
+      set candidate_pins [lsort [lmap mterm [$candidate getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        $mterm getName
+      }]]
+      if {$candidate_pins ne $pins} continue
+      if {$best eq "NULL" || [$candidate getWidth] < [$best getWidth]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+proc size_up_drivers {} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(MAX_SLEW_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+  set_max_transition $limit [current_design]
+  set left {}
+  set sized 0
+  set sized_nets {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set drivers {}
+    foreach {name slew} [slew_pins] {
+      if {[string first / $name] < 0} {
+        dict set left $name "port"
+        continue
+      }
+      set net [[$block findITerm $name] getNet]
+      if {[$net getSigType] eq "CLOCK"} {
+        dict set left $name "clock net [$net getName]"
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        dict set left $name "net [$net getName] is driven by a port"
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $drivers [$inst getName]]} {
+        set slew [expr {max($slew, [lindex [dict get $drivers [$inst getName]] 2])}]
+      }
+      dict set drivers [$inst getName] [list $inst [$net getName] $slew]
+    }
+    if {![dict size $drivers]} break
+    set changed 0
+    dict for {name entry} $drivers {
+      lassign $entry inst net slew
+      set master [$inst getMaster]
+      set larger [larger_master $master]
+      if {$larger eq "NULL"} {
+        dict set left $name "no larger cell than [$master getName]"
+        continue
+      }
+      replace_cell $name [$larger getName]
+      dict set sized_nets $name $net
+      puts [format "eco_cells: DRIVE round %d: %s on %s, %s to %s, worst pin %.1f ps" $round $name $net [$master getName] [$larger getName] $slew]
+      incr sized
+      incr changed
+    }
+    if {!$changed} break
+  }
+  dict for {name reason} $left {
+    puts "eco_cells: DRIVE left $name ($reason)"
+  }
+  dict for {name entry} $sized_nets {
+    set pins [get_pins -of_objects [get_nets $entry]]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    puts [format "eco_cells: DRIVE %s now drives %s at %.1f ps worst" $name $entry $worst]
+  }
+  puts [format "eco_cells: DRIVE %d cells sized up, %d pins within the margin left, limit %.1f ps in this session" $sized [expr {[llength [slew_pins]] / 2}] $limit]
 }
 
 report_worst_slack -max
@@ -86,50 +203,54 @@ foreach net [$block getNets] {
 remove_fillers
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
-# Setup takes no new buffers: rebuffering builds its trees from global
-# routes, which on the routed layout reach only part of a net's pins
-# (RSZ-0074).
-if {$mode eq "F1"} {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap
-}
-repair_timing -hold -hold_margin $hold_margin
-
-# LEFTOVER HOLD ENDPOINTS
-# repair_timing can leave endpoints short of the margin (RSZ-0064). Each
-# gets a delay cell in front of its pin, up to four rounds, and only where
-# its setup slack can take one.
-set delay_cell $::env(ECO_DELAY_CELL)
-foreach pattern $::env(DONT_USE_CELLS) {
-  if {[string match $pattern $delay_cell]} {
-    error "ECO_DELAY_CELL $delay_cell is a dont-use cell ($pattern)"
-  }
-}
 set mended 0
-for {set round 1} {$round <= 4} {incr round} {
-  set endpoints [hold_endpoints $hold_margin]
-  if {![llength $endpoints]} {
-    break
+if {$mode eq "DRIVE"} {
+  size_up_drivers
+} else {
+  # Setup takes no new buffers: rebuffering builds its trees from global
+  # routes, which on the routed layout reach only part of a net's pins
+  # (RSZ-0074).
+  if {$mode eq "F1"} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup,swap
   }
-  foreach pin_name $endpoints {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      puts "eco_cells: $pin_name is a port, left as it is"
-      continue
+  repair_timing -hold -hold_margin $hold_margin
+
+  # LEFTOVER HOLD ENDPOINTS
+  # repair_timing can leave endpoints short of the margin (RSZ-0064). Each
+  # gets a delay cell in front of its pin, up to four rounds, and only where
+  # its setup slack can take one.
+  set delay_cell $::env(ECO_DELAY_CELL)
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $delay_cell]} {
+      error "ECO_DELAY_CELL $delay_cell is a dont-use cell ($pattern)"
     }
-    if {[get_property $pin slack_max] < $setup_margin + 30} {
-      puts "eco_cells: $pin_name has no setup slack for a delay cell"
-      continue
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set endpoints [hold_endpoints $hold_margin]
+    if {![llength $endpoints]} {
+      break
     }
-    set iterm [$block findITerm $pin_name]
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
-      continue
+    foreach pin_name $endpoints {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        puts "eco_cells: $pin_name is a port, left as it is"
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_margin + 30} {
+        puts "eco_cells: $pin_name has no setup slack for a delay cell"
+        continue
+      }
+      set iterm [$block findITerm $pin_name]
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set location [[$iterm getInst] getLocation]
+      set micron [$block getDbUnitsPerMicron]
+      incr mended
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin_name \
+        -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]] \
+        -buffer_name eco_delay_${mode}_$mended -net_name eco_delay_${mode}_net_$mended
     }
-    set location [[$iterm getInst] getLocation]
-    set micron [$block getDbUnitsPerMicron]
-    incr mended
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin_name \
-      -location [list [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]] \
-      -buffer_name eco_delay_${mode}_$mended -net_name eco_delay_${mode}_net_$mended
   }
 }
 

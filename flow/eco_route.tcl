@@ -56,6 +56,85 @@ proc nets_named_in {block text} {
   return [dict values [dict filter $nets script {name net} {expr {![$net isSpecial]}}]]
 }
 
+# WIRING BEFORE THE ROUTE
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+proc wiring {net} {
+  global path_iterator path path_shape
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  odb::dbWirePathItr_begin $path_iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+set to_route {}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set to_route [$net getName] $net
+    }
+  } else {
+    dict set before [$net getName] [wiring $net]
+  }
+}
+
+# NON-DEFAULT RULES
+# The tree's root rules double the spacing at the default width. The route
+# stage tapers those nets to the default rule at their pins, but a router
+# reading the routed database back holds every shape to the rule, which
+# gives about 165 spacing markers on M1 and M2 that no rip-up clears
+# (runs/eco-4.rst, runs/router-1.rst). The rule is taken off each routed
+# net of that kind for the route and put back afterwards, so that those
+# nets are held to the LEF's spacing, as sign-off's routing check holds
+# them. The router writes back every net that it reads, and a net whose
+# rule is set aside comes back written without the rule, so a copy of each
+# such net's wire is kept apart from the nets and put back after the route.
+set tech [ord::get_db_tech]
+proc tapered_unseen {rule} {
+  global tech
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    if {[$layer_rule getWidth] == [$layer getWidth] && [$layer_rule getSpacing] > [$layer getSpacing]} {
+      return 1
+    }
+  }
+  return 0
+}
+set rules_aside {}
+set kept_wires {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL" || ![tapered_unseen $rule]} continue
+  dict set rules_aside [$net getName] $rule
+  $net setNonDefaultRule NULL
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set kept_wires [$net getName] $copy
+}
+puts "eco_cells: rules of [dict size $rules_aside] routed nets set aside for the route"
+
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that no round touched, or end with violations that its own passes keep.
@@ -104,6 +183,37 @@ for {set try 1} {1} {incr try} {
   }
   puts "eco_cells: wires of [llength $nets] nets destroyed for try [expr {$try + 1}]: [lrange [lmap net $nets {$net getName}] 0 9]"
 }
+
+# RULES AND TREE WIRES BACK
+# A rule net that the router rerouted keeps its new wire and is named.
+dict for {name rule} $rules_aside {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![dict exists $before [$net getName]]} continue
+  if {[dict get $before [$net getName]] ne [wiring $net]} {
+    lappend rerouted [$net getName]
+  }
+}
+set lost {}
+set restored 0
+dict for {name copy} $kept_wires {
+  set net [$block findNet $name]
+  if {$name in $rerouted} {
+    lappend lost $name
+    odb::dbWire_destroy $copy
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+  if {[dict get $before $name] ne [wiring $net]} {
+    error "the kept wire of $name differs from the one read"
+  }
+  incr restored
+}
+puts "eco_cells: [dict size $to_route] nets routed, [llength $rerouted] routed nets rerouted by the router: [lrange $rerouted 0 19]"
+puts "eco_cells: wires of $restored rule nets put back as read, [llength $lost] rerouted at the default spacing: $lost"
 
 # CHECKS
 if {![design_is_routed]} {

@@ -13,7 +13,7 @@ grt: $(STAGES)/5_grt.odb ## global route with repair on its parasitics
 route: $(STAGES)/5_route.odb ## detailed route
 final: $(STAGES)/6_final.odb $(STAGES)/6_final.gds ## fill, final database, DEF, netlist and GDS
 gds: $(STAGES)/6_final.gds ## GDS of the final layout
-eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds $(STAGES)/7_eco.png ## a round that adds cells on the routed database for the modes in ECO_CELL_MODES, then threshold swaps
+eco: $(STAGES)/7_eco.odb $(STAGES)/7_eco.gds $(STAGES)/7_eco.png ## a round on the routed database that sizes up drivers for slew and adds cells for the modes in ECO_CELL_MODES, then threshold swaps
 # The report reads whatever database CLOCK_DB names and never rebuilds it,
 # so that a look at a finished layout cannot restart the flow.
 clock-report: ## insertion by segment and skew in F1 and F2 (CLOCK_DB picks the database)
@@ -32,7 +32,7 @@ SETTINGS_5_grt := CLOCK_LAYERS ROUTING_ADJUSTMENT GRT_CONGESTION_ITERATIONS SETU
 SETTINGS_5_route := ROUTE_ITERATIONS SIGNAL_TOP_LAYER CLOCK_LAYERS
 SETTINGS_6_final := FILL_CELLS
 SETTINGS_7_eco_cells := ECO_CELL_MODES CLOCK_LAYERS SIGNAL_TOP_LAYER ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
-  ECO_DELAY_CELL ECO_ROUTE_ITERATIONS ECO_ROUTE_TRIES FILL_CELLS DONT_USE_CELLS
+  MAX_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_DELAY_CELL ECO_ROUTE_ITERATIONS ECO_ROUTE_TRIES FILL_CELLS DONT_USE_CELLS
 SETTINGS_7_eco := CLOCK_LAYERS SIGNAL_TOP_LAYER ECO_SETUP_MARGIN_PS ECO_MOVES DONT_USE_CELLS
 
 # STAGES
@@ -61,16 +61,16 @@ $(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v $(STAGES)/6_fina
     $(STAGES)/5_route.odb $(wildcard constraints/*.sdc) $(STAGES)/6_final.settings
 	$(call run_stage,flow/final.tcl)
 
-# The cell round repairs one mode a session, each reading the database of
-# the one before, then routes the changed nets and extracts in a session of
-# its own. With nothing changed the route session copies the final layout
+# The cell round sizes up drivers for slew in a first session (DRIVE), then
+# repairs one mode a session, each reading the database of the one before,
+# then routes the changed nets and extracts in a session of its own. With nothing changed the route session copies the final layout
 # and its SPEF through, and extraction is skipped.
 $(STAGES)/7_eco_cells.odb $(STAGES)/7_eco_cells.spef &: flow/eco_cells.tcl flow/eco_route.tcl flow/eco_extract.tcl \
     flow/fill.tcl flow/common.tcl $(STAGES)/6_final.odb $(STAGES)/6_final.spef $(wildcard constraints/*.sdc) \
     $(STAGES)/7_eco_cells.settings
 	rm -f $(STAGES)/7_eco_cells.spef
 	input=$(STAGES)/6_final.odb; \
-	for mode in $(ECO_CELL_MODES); do \
+	for mode in DRIVE $(ECO_CELL_MODES); do \
 	  output=$(STAGES)/7_eco_cells_$$mode.odb; \
 	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SPEF=$(STAGES)/6_final.spef \
 	    $(OPENROAD) -log $(STAGES)/7_eco_cells_$$mode.log flow/eco_cells.tcl > /dev/null \
