@@ -9,9 +9,10 @@ each has its own stream port and converter lanes. The block runs in F1 (core on 
 what the chip must provide around each copy. Ports, registers and port timing are defined in the
 Ratnapura-AWG interface specification.
 
-Figures below name the run that made them. build-11 is the release build of release 1.3, one
+Figures below name the run that made them. build-13 is the release build of release 1.3, one
 ``make signoff`` from a clean checkout (runs/release-1.3.rst). Figures from build-5 are those of
-release 1.0, whose layout 1.1 and 1.2 kept (runs/release-1.0.rst). Their records are in runs/.
+release 1.0, whose layout 1.1 and 1.2 kept (runs/release-1.0.rst), and stand where 1.3 was not
+measured. Their records are in runs/.
 Timing through the SRAMs rests on their typical-only views, and power and IR drop on the SRAM
 power of the limits, so those figures are estimates.
 
@@ -145,7 +146,7 @@ edges.
      - test_mode, scan_en, then scan_in[k] and scan_out[k] in pairs, k = 0 to 15
      - 34
 
-The die is 192.13 x 128.79 um (build-5).
+The die is 192.13 x 128.79 um (build-13).
 
 Clocks
 ======
@@ -189,8 +190,8 @@ Both PLLs should run whenever the block is used, although the block survives a d
 `Reset order`_).
 
 The core tree has at most 350 ps of insertion delay from either clock pin and at most 80 ps of
-skew. The own clock check on build-5 measured 266.0 ps (F1) and 264.0 ps (F2) of insertion at SS
-and 46.6 ps of skew. Both copies must run in the same mode, so that their outputs share one
+skew. The own clock check on build-13 measured 268.6 ps (F1) and 266.8 ps (F2) of insertion at
+SS and 46.3 ps of skew. Both copies must run in the same mode, so that their outputs share one
 period.
 
 Converter clock
@@ -223,9 +224,9 @@ add it again. ``dac_clk`` has no latency, and the delays are stated against the 
 
 Any error in the 200 ps comes out of the port slack. A converter clock that arrives early costs
 setup on ``dac_data`` and hold on ``dac_sync``, and one that arrives late costs hold on
-``dac_data`` and setup on ``dac_sync``. In build-5's sign-off the worst converter output setup
-slack at SS is +34.1 ps in F1 and +77.2 ps in F2, and the worst hold slack at FF is +5.7 ps in F1
-and +4.2 ps in F2, so the offset must be held to within about -34 ps and +4 ps. The output flops
+``dac_data`` and setup on ``dac_sync``. In build-13's sign-off the worst converter output setup
+slack at SS is +30.6 ps in F1 and +73.5 ps in F2, and the worst hold slack at FF is +5.6 ps in F1
+and +4.2 ps in F2, so the offset must be held to within about -30 ps and +4 ps. The output flops
 are LVT, which traded about 3 ps of that hold for 7 ps of setup (runs/margin-1.rst).
 
 Resets
@@ -304,7 +305,7 @@ The two copies are aligned by ``dac_sync`` alone.
   and both must register it on the same core edge. Where both channels share one converter
   clock, the skew between the two copies' clock pins comes out of the same port slack.
 * An armed copy starts at the first registered pulse S, and ``dac_valid`` rises at S + 20. Every
-  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-5), so the
+  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-13), so the
   copies stay aligned in either mode.
 * To hop both channels on one cycle, firmware sets ``CTRL.SYNC_APPLY`` in both copies, writes
   the staged settings, writes APPLY in both, and reads ``STATUS.APPLY_PENDING`` as 1 in both
@@ -347,17 +348,17 @@ the supply, with M5 straps across the SRAMs' M4 pins.
    :header-rows: 1
    :widths: 50 20 30
 
-   * - Figure (build-5 sign-off, F1 at SS)
+   * - Figure (build-13 sign-off, F1 at SS)
      - Value
      - Limit
    * - power on the workload run
-     - 86.2 mW
+     - 86.4 mW
      -
    * - of which the nine SRAMs, as the command counts them
      - 64.5 mW
      -
    * - of which leakage
-     - 1.8 mW
+     - 1.9 mW
      -
    * - static IR drop on VSS, from the M7 pins down
      - 1.94% (12.2 mV)
@@ -380,11 +381,10 @@ Scan
 ====
 
 The block has full scan on 16 chains, stitched by the flow after placement. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Lengths are from build-5's stitch (5,701 scan flops, one fewer
-than build-2 on the AHB chain since the register file lost ``late_refused``). The polarity is the
-one the scan shift simulation traced on build-5's final netlist, where every chain shifted
-correctly. An inverting chain returns the complement of what was shifted in. The AHB chain
-became inverting when it lost that flop.
+``scan_in[k]`` to ``scan_out[k]``. Lengths are from build-13's stitch (5,705 scan flops). The
+polarity is the one the scan shift simulation traced on build-13's final netlist, where every
+chain shifted correctly. An inverting chain returns the complement of what was shifted in. The
+stitch orders the flops by place, so lengths and polarities can change with every layout.
 
 .. list-table::
    :header-rows: 1
@@ -394,21 +394,25 @@ became inverting when it lost that flop.
      - Tree
      - Flops each
      - Polarity
-   * - 0 to 11
+   * - 0, 2, 4, 7, 9
      - core
-     - 359 (even k), 360 (odd k)
-     - even k inverting, odd k true
-   * - 12, 13
+     - 359
+     - inverting
+   * - 1, 3, 5, 6, 8, 10, 11
+     - core
+     - 360
+     - true
+   * - 12
      - stream
      - 353
      - inverting
-   * - 14
+   * - 13, 14
      - stream
      - 354
      - true
    * - 15
      - AHB
-     - 327
+     - 329
      - inverting
 
 The 34 flops of the clock mux and the reset synchronizers are not on a chain.
@@ -426,8 +430,9 @@ Shift works as follows.
 * A load takes 360 scan_clk cycles, 1.8 us at 200 MHz.
 
 The S constraints hold ``scan_en`` at 1, so the capture cycle has no mode of its own in the
-hand-off. Hold in S passes at every corner in build-5 (+9.2 ps at FF), the data pins of the scan
-flops included, although those take no part in a shift.
+hand-off. Hold in S passes at every corner in build-13 (+1.3 ps at FF, from ``scan_in[11]`` to
+its chain's first flop), the data pins of the scan flops included, although those take no part
+in a shift.
 
 In F1 and F2 the chip must hold ``test_mode`` and ``scan_en`` at 0.
 
@@ -440,7 +445,7 @@ scan_clk, so the constraints leave those exceptions out and the paths are timed 
 paths. The crossings inside the block are bounded by a max delay and never cut, and chip-level
 timing must keep them.
 
-Sign-off's exceptions check passed in build-5. Each of the 48 exceptions it counts has a written
+Sign-off's exceptions check passed in build-13. Each of the 48 exceptions it counts has a written
 reason and matches real paths, and none is a blanket.
 
 Mode settings
@@ -479,7 +484,7 @@ Mode settings
    * - ``scan_en`` at 1
      - S
      - Every scan flop shifts from its SI input.
-     - Scan shift simulation on the final netlist (own checks, build-5).
+     - Scan shift simulation on the final netlist (own checks, build-13).
 
 Reset ports
 -----------
@@ -513,7 +518,7 @@ Domain crossings
 ----------------
 
 Each row is one ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the
-same paths. The bound is met in build-5's sign-off, in F1 and F2 at every corner. The crossings
+same paths. The bound is met in build-13's sign-off, in F1 and F2 at every corner. The crossings
 check verifies the structure of each scheme. It does not verify Gray coding or that held data
 stays still, so those rest on the RTL and the testbench.
 
@@ -622,7 +627,7 @@ items that are not SDC exceptions.
    * - scan ports inserted at layout, compared with ``scan_en`` at 0
      - The flow swaps the functional flops for scan flops and stitches the chains after
        placement, so the RTL has no chains.
-     - Equivalence and RTL checks in build-5. Scan shift simulation.
+     - Equivalence and RTL checks in build-13. Scan shift simulation.
    * - ``htrans[0]`` is never read
      - ``htrans[1]`` alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY.
      - Structure check. The AHB-Lite coding of ``htrans``.

@@ -80,3 +80,7 @@ reset-r5,2026-12-23,7913186,place,-12.2,-20.1,,,,12738,"every prefix adder mappe
 signoff-build11,2026-12-23,7913186,signoff,11.7,0.0,1.4,0,0,7904,"build-11, one make signoff THREADS=8 in a clean checkout with an empty build folder, HOME unset: 53,129 cells, utilization 54.64%, route 0 violations; SIGNOFF FAIL, 28 passed, failed electrical (slew 420.9 ps at SS on one INVx1 net), rebuilt (1.2's views in the checkout) and record (wire length 2.8% over 1.0's row); faults 8 of 8; 91 min to the verdict"
 record-1.3,2026-12-23,7913186,signoff,11.7,0.0,1.4,0,0,7904,"signoff run --record -j 7 on build-11's layout with its views committed: 29 passed, electrical failed (listed in signoff/pending); 1.3's rows written to runs/signoff.csv"
 ci-idle-3,2026-12-23,271bb5e,ci,,,,,,,".ci/run in a fresh clone with HOME unset on an otherwise idle machine: 626 s, 9 of 9 steps passed (two lanes, split bench in the function lane)"
+slew-1,2026-12-23,7c0fbcf,eco,11.7,0.0,1.3,0,0,7904,"make eco on a copy of build-11's stages with the DRIVE session: _55266_ INVx1 to INVx2, net _12998_ 420.9 to 263.3 ps at SS; 15 nets routed with the tree's 69 rule nets set aside, 0 violations after 11 min (passes 47 1 0), 0 rule nets rerouted; signoff --only timing,layout: electrical passes"
+signoff-build12,2026-12-23,7c0fbcf,signoff,11.7,0.0,1.3,0,0,7904,"build-12, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset: same DEF, netlist and synthesis as build-11 up to the final layout, ECO round as slew-1; 29 passed, electrical failed on its pending row alone and rebuilt on build-11's views (reset arcs moved up to 1.5 ps); own checks 9 of 9; 103 min; build folder lost with the machine"
+ci-4,2026-12-23,58af752,ci,,,,,,,".ci/run in a fresh clone with HOME unset beside build-13's 8-thread flow: 1120 s, 9 of 9 steps passed"
+signoff-build13,2026-12-23,58af752,signoff,11.7,0.0,1.3,0,0,7904,"build-13, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset: SIGNOFF PASS awg, 31 passed (faults 8 of 8, record 20 of 20), worst slew 291.4 ps of 320 at SS; own checks 9 of 9, views read back; GDS body SHA-256 724ebf8c..., as build-12; 208 min to the verdict, 221 min in all, beside CI and two drc lanes on a slower machine"
