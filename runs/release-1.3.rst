@@ -11,6 +11,10 @@ with the whole flow, and folded into the tree what 1.1 and 1.2 carried as patche
 change, 1.2's tests and the trunk rule at 32 nm. The ECO scripts of 1.1 and 1.2 and their make
 fragments are in eco/, outside the build and CI, and run at v1.2.
 
+The first clean build (build-11) left one net over the slew limit at SS. The ECO round now sizes
+up such drivers on the routed database. The second clean build (build-12) passed every check
+but two that its own tree still failed, and the third (build-13) is the release.
+
 The RTL change
 --------------
 
@@ -111,7 +115,21 @@ All at eight threads.
    * - build-11
      - 7913186
      - ``make signoff THREADS=8`` in a clean checkout with an empty build folder and HOME unset.
-       Figures below.
+       Figures below. ``electrical`` failed on one net.
+   * - slew-1
+     - working tree, then 7c0fbcf
+     - ``make eco`` on a copy of build-11's stages with the DRIVE session: one cell sized up,
+       the round's route clean in 11 minutes, ``electrical`` passed in a sign-off run of the
+       timing and layout groups.
+   * - build-12
+     - 7c0fbcf
+     - ``make signoff THREADS=8`` in a clean checkout with an empty build folder and HOME unset.
+       29 checks passed. ``electrical`` failed on the pending row alone and ``rebuilt`` on
+       build-11's views.
+   * - build-13
+     - 58af752
+     - ``make signoff THREADS=8`` in a clean checkout with an empty build folder and HOME unset,
+       then ``signoff run --release``. The release.
 
 build-11
 --------
@@ -202,5 +220,119 @@ layout with build-11's views committed):
 ``.ci/run`` in a fresh clone of 271bb5e with HOME unset, on an otherwise idle machine: 9 of 9
 steps passed in 626 s, the split bench among them.
 
-Not run on 1.3: ``signoff run --release`` (an item is open), seeded drc draws and ``make
-handoff-check``.
+Slew at SS
+----------
+
+The net ``_12998_`` runs from ``_55266_`` (INVx1) to nine AND and AO gates over 80 by 68 um, with
+25.9 fF of wire. Repair at global route kept 5% of the limit, but timing repair after it took
+eight buffers off nets of this kind, and the global route report of build-11 already lists the
+net::
+
+   [INFO RSZ-0059] Removed 8 buffers.
+   _61334_/B                             320.00  498.98 -178.98 (VIOLATED)
+   _55266_/Y                             320.00  489.76 -169.76 (VIOLATED)
+
+No later stage mends slew, so the extracted layout kept 420.9 ps. The fix is on the routed
+database, in the ECO round (``flow/eco_cells.tcl``): a first session, DRIVE, now runs whatever
+``ECO_CELL_MODES`` lists. It tightens the slew limit by ``ECO_SLEW_MARGIN_PCT`` (5%, the margin
+of global route) and gives the driver of each signal net with a pin over it the next larger cell
+of its own function and flavour, in rounds. Ports, clock nets and drivers with no larger cell are
+listed and left to sign-off. Only resized cells are legalized, and the nets on them and beside
+them are routed again::
+
+   eco_cells: DRIVE round 1: _55266_ on _12998_, INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L, worst pin 420.9 ps
+   eco_cells: DRIVE left scan_out[14] (port)
+   eco_cells: DRIVE _55266_ now drives _12998_ at 263.3 ps worst
+   eco_cells: DRIVE added 0 cells (0 delay cells on leftover endpoints), resized 1, 15 nets to route (13 beside them)
+
+The four ``scan_out`` ports it lists read up to 446.6 ps against the session's 304 ps, with the
+port load of the SDC. No Liberty or SDC limit applies at a port, and sign-off's ``electrical``
+does not judge them.
+
+The round's route session had never ended clean on this block (runs/eco-4.rst): a router that
+reads the routed database back holds the tapered pins of the tree's root nets to their
+non-default rule, which gave about 165 markers that no rip-up clears. The session now takes
+those rules off every routed net for the route and puts the rules and the nets' wires back after
+it, as 1.1's ECO route did (runs/router-1.rst)::
+
+   eco_cells: rules of 69 routed nets set aside for the route
+   eco_cells: route try 1 left 0 violations after 11 min, by pass: 47 1 0
+   eco_cells: 15 nets routed, 0 routed nets rerouted by the router:
+   eco_cells: wires of 69 rule nets put back as read, 0 rerouted at the default spacing:
+
+The threshold-swap session after it swapped the same four cells as in build-11, and setup and
+hold did not move.
+
+build-12
+--------
+
+One ``env -u HOME make signoff THREADS=8 SIGNOFF_JOBS=7`` in a clean checkout of 7c0fbcf with an
+empty build folder, started at 06:57, wrote the GDS 82 min later and ended after 103 min, beside
+slew-1's route and the drc draws below. Every stage up to the final
+layout wrote the same DEF, netlist and synthesis as build-11 (the databases differ in bytes but
+not in their DEF). The ECO round wrote the same DEF and GDS body as slew-1. Sign-off passed 29
+checks. ``electrical`` failed only because signoff/pending still listed the slew, with nothing
+left to list, and ``rebuilt`` because the committed Liberty views were build-11's: the reset arcs
+of ``core_rst_n`` and ``hresetn`` moved by up to 1.5 ps. Own checks 9 of 9, faults 8 of 8,
+mutants 29 of 30 and 20 of 20, the views read back. The worst setup and hold slacks of F1 and
+F2, the power and the wire length are unchanged in build-12. Three figures of the table moved by
+0.1 to 0.2 ps, as build-13 gives them below.
+
+The machine that held build-12 was replaced before its ``--record`` and ``--release`` runs
+ended, and its build folder went with it. build-13 repeats the build with build-12's views
+committed and the slew row removed.
+
+build-13
+--------
+
+One ``env -u HOME make signoff THREADS=8 SIGNOFF_JOBS=7`` in a clean checkout of 58af752 with an
+empty build folder, started at 08:59 on a replacement machine. It ran beside CI for its first 19
+minutes and beside two drc lanes after the GDS, and this machine is slower: detailed route took
+22 minutes for its first pass and the ECO round's route 26 minutes, against 11 for slew-1's. The
+GDS came after 168 minutes, sign-off's verdict after 208 and the end after 221. Every stage gave
+the same counts as build-12 (placement TNS -10.65 ps, 1,872 hold cells in S, route violations by
+pass 1,771, 1,195, 48, 5, 5, 0, the DRIVE round on ``_55266_`` and the same 15 nets, route try 1
+with 0 violations by pass 47, 1, 0). The GDS body has the SHA-256 sum that build-12's had
+(724ebf8c...). Its figures::
+
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+   PASS  electrical   19 of 19 items passed
+   slew/F1/SS: 0 pins over; worst _90953_/A 0.2914 ns (at most 0.32)
+   capacitance/F1/SS: 0 pins over; worst _61040_/Y 17.78 fF (at most 23.04)
+   PASS  faults       8 of 8 items passed
+   PASS  record       20 of 20 items passed
+   own-checks: 9 passed, 0 failed
+
+Against build-11's table above, only three figures moved: hold in S at FF is +1.3 ps (+1.4 in
+build-11), setup in S at SS +574.7 ps (+574.9) and the F1 converter output setup +30.6 ps
+(+30.7). The width check judged 36,772 shapes. The record check held every figure to the rows
+that record-1.3 wrote on build-11, so no new ``--record`` run was needed. The views read back.
+
+``signoff run signoff/awg.toml --release -j 7 --out build/signoff/release`` followed on the same
+layout, beside the drc draws below, and took 40 minutes::
+
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+   PASS  faults       9 of 9 items passed
+   scan_enable_stuck the command exited with 2 and printed 'gave the pattern back wrongly'
+
+Its faults check planted the release-only scan fault beside the eight of every run. Mutants were
+29 of 30 and 20 of 20, the survivor the same as in build-11 (number 22, rtl/awg_carry_save.sv
+line 58).
+
+Seeded drc draws
+~~~~~~~~~~~~~~~~
+
+Sign-off's drc draws 52 of the die's 260 windows (a 20 by 13 grid). As on 1.2 we drew more of
+the release layout with ``signoff run signoff/awg.toml -D stage=7_eco --only drc --seed N -j 4``,
+each in its own ``--out`` (build/signoff/drc13-sN), two at a time beside the release run, 15 to
+25 minutes each. Seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39, 45 and 53 ran, the first 14 of
+1.2's list. The lanes were stopped at 14:06 to land, so seeds 95, 119, 133, 135, 167, 180, 182
+and 183 were not drawn on 1.3. scripts/drc_windows.py wrote runs/release-1.3-drc-windows.txt:
+
+- every draw passed, with drc_violations 0 (the markers in violations.txt, 18,500 to 19,400 a
+  draw, lie in the stock rules that the command does not judge);
+- with the release run's default draw they hold **185 of the 260 windows**;
+- the 75 windows that no draw held lie over the playback SRAMs (columns 0 to 9, rows 0 to 4 and
+  8 to 12) and in the die's right-hand corners (columns 15 to 19, rows 0 to 2, 11 and 12).
+
+Not run on 1.3: ``make handoff-check``, and DRC over the 75 windows above.

@@ -84,3 +84,5 @@ slew-1,2026-12-23,7c0fbcf,eco,11.7,0.0,1.3,0,0,7904,"make eco on a copy of build
 signoff-build12,2026-12-23,7c0fbcf,signoff,11.7,0.0,1.3,0,0,7904,"build-12, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset: same DEF, netlist and synthesis as build-11 up to the final layout, ECO round as slew-1; 29 passed, electrical failed on its pending row alone and rebuilt on build-11's views (reset arcs moved up to 1.5 ps); own checks 9 of 9; 103 min; build folder lost with the machine"
 ci-4,2026-12-23,58af752,ci,,,,,,,".ci/run in a fresh clone with HOME unset beside build-13's 8-thread flow: 1120 s, 9 of 9 steps passed"
 signoff-build13,2026-12-23,58af752,signoff,11.7,0.0,1.3,0,0,7904,"build-13, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset: SIGNOFF PASS awg, 31 passed (faults 8 of 8, record 20 of 20), worst slew 291.4 ps of 320 at SS; own checks 9 of 9, views read back; GDS body SHA-256 724ebf8c..., as build-12; 208 min to the verdict, 221 min in all, beside CI and two drc lanes on a slower machine"
+release-1.3,2026-12-23,58af752,signoff,11.7,0.0,1.3,0,0,7904,"signoff run --release -j 7 --out build/signoff/release on build-13's layout beside two drc lanes: SIGNOFF PASS, 31 passed, faults 9 of 9 with the release-only scan fault, mutants 29 of 30 and 20 of 20; 40 min"
+drc-draws-1.3,2026-12-23,58af752,signoff,,,,,0,,"signoff --only drc on build-13's layout with seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39, 45, 53, each in its own --out at 4 jobs, two lanes, 15 to 25 min each: every draw passes (drc_violations 0); with the release run's default draw 185 of 260 windows held (scripts/drc_windows.py, runs/release-1.3-drc-windows.txt); lanes stopped before seeds 95 to 183"

@@ -9,7 +9,7 @@ cycle to the converter port: 4.5 GS/s at 1.125 GHz (F1) and 3.93216 GS/s at 983.
 Registers are on AHB-Lite. The block is flat, in ASAP7, with full scan (16 chains) and a third mode
 for scan shift (S).
 
-![Routed layout of release 1.3 (build-11)](runs/release-1.3.png)
+![Routed layout of release 1.3 (build-13)](runs/release-1.3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is
@@ -21,7 +21,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 | Release | What it is | Built by | Signed off by |
 |---|---|---|---|
-| 1.3 (not tagged until signed off) | 1.2 with the reset faults mended (doc/design_review.rst, rows 45 to 58): `dac_data` cleared by core_rst_n, and every reset that other logic takes as a term asserted at a clock edge. A new layout from RTL | `make eco` from the tree, to build/flow/7_eco | signoff/awg.toml |
+| 1.3 (`v1.3`) | 1.2 with the reset faults mended (doc/design_review.rst, rows 45 to 58): `dac_data` cleared by core_rst_n, and every reset that other logic takes as a term asserted at a clock edge. A new layout from RTL | `make signoff` from the tree, to build/flow/7_eco | signoff/awg.toml |
 | 1.0 (`v1.0`), 1.1 (`v1.1`), 1.2 (`v1.2`) | the block as first specified; 1.1 with COUNTERS cleared by each read, as a functional ECO on 1.0's layout; 1.2 with the core_clk trunk at a legal width, as a metal-only change on 1.1's | `make signoff` at v1.2 (f395b79), which builds 1.0 from RTL and 1.1 and 1.2 from it | signoff/awg.toml, awg-1.1.toml and awg-1.2.toml at v1.2 |
 
 The tree holds what 1.1 and 1.2 carried as patches: the COUNTERS change and 1.2's tests are in
@@ -32,22 +32,21 @@ v1.2. The 1.0 and 1.1 GDS break a kit rule (a 64 nm core_clk trunk on M6 and M7,
 
 ## Status
 
-Release 1.3 is **not signed off** (runs/release-1.3.rst). One `make signoff` from a clean checkout of 7913186 with an empty
-build folder and HOME unset (build-11, eight threads, 91 min to sign-off's verdict) built the layout from RTL and ran
-sign-off: 28 checks passed and three failed. `electrical` fails on one net: an INVx1 (`_55266_`)
-drives 9 loads at 420.9 ps of slew at SS against 320 ps, in F1, F2 and S (TT and FF pass); it
-stands in signoff/pending, and the fix is an ECO stage that upsizes the cell on the routed
-database. `rebuilt` failed because the committed views were 1.2's (build-11's are now committed),
-and `record` because the wire length, 294,740 um, is 2.8% over 1.0's recorded row. A `--record`
-run on the same layout with the new views gave 29 passed with only `electrical` failing, and
-wrote 1.3's rows in runs/signoff.csv. Own checks: 9 of 9 pass (scan shift through the 16 chains, four-state reset of the RTL and the netlist, SLVT 8.17%, clock tree, outline, utilization 54.6%, mux bench, wire widths over 36,782 shapes), and the views read back. `signoff run --release` was not run,
-since an item is open. The reset mend itself is closed: every test that failed on the RTL
-before it now passes, the bench's on the RTL and on both netlists and the split bench's on the RTL.
+Release 1.3 is **signed off** (runs/release-1.3.rst). One `make signoff` from a clean checkout of
+58af752 with an empty build folder and HOME unset (build-13, eight threads, 221 min, 208 to sign-off's verdict) built
+the layout from RTL and gave **SIGNOFF PASS** (31 checks, faults 8 of 8, record 20 of 20), with the own checks 9 of 9
+(scan shift through the 16 chains, four-state reset of the RTL and the netlist, SLVT, clock tree,
+outline, utilization, mux bench, wire widths) and the views read back. `signoff run --release` on
+the same layout then passed as well (31 checks, faults 9 of 9 with the release-only scan fault). build-13 repeats
+build-12, the clean build of 7c0fbcf, with the same stage counts and GDS body (SHA-256
+724ebf8c...). Commits after 58af752 change only records and documents. The reset mend is
+closed: every test that failed on the RTL before it passes, the bench's on the RTL and on both
+netlists and the split bench's on the RTL.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
 
-| Target (specification) | Limit | 1.3: build-11, 7913186 | 1.2: build-8 and build-10, cfc30f0 and f395b79 |
+| Target (specification) | Limit | 1.3: build-13, 58af752 | 1.2: build-8 and build-10, cfc30f0 and f395b79 |
 |---|---|---|---|
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 |
@@ -55,17 +54,17 @@ limits, so they are estimates.
 | Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 99.5% and 99.1% (twelve runs) | 29 of 30 / 20 of 20; 99.5% and 99.1% |
 | Cells after synthesis | about 50,000 | 53,129 with `EQ_TAPS` = 3 | 52,746 |
 | Starting utilization, outline | 54%, 3:2 | 54.6%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um | unchanged from 1.0 (54.3%) |
-| Setup at SS, F1 / F2 / S, worst path | no negative slack | +11.7 / +73.5 / +574.9 ps | +7.6 / +75.4 / +578.2 ps |
-| Hold at FF, F1 / F2 / S | no negative slack | +5.6 / +4.2 / +1.4 ps | +3.8 / +3.8 / +9.4 ps |
+| Setup at SS, F1 / F2 / S, worst path | no negative slack | +11.7 / +73.5 / +574.7 ps | +7.6 / +75.4 / +578.2 ps |
+| Hold at FF, F1 / F2 / S | no negative slack | +5.6 / +4.2 / +1.3 ps | +3.8 / +3.8 / +9.4 ps |
 | Hold at SS, S | no negative slack | +14.8 ps | +14.4 ps |
-| Converter port, F1: output setup at SS / hold at FF | no negative slack | +30.7 / +5.6 ps | +32.3 / +6.3 ps |
+| Converter port, F1: output setup at SS / hold at FF | no negative slack | +30.6 / +5.6 ps | +32.3 / +6.3 ps |
 | core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 268.6 / 266.8 ps (own clock check) | 267.8 / 265.8 ps |
 | core_clk skew, every sink, F1 and F2 | at most 80 ps | 46.3 ps (own clock check) | 46.6 ps |
 | SLVT share | at most 28% of cells | 8.17% (own checks) | 7.11% |
-| Slew and capacitance, every mode and corner | Liberty limits | **fails at SS**: 10 pins of one net at 420.9 ps of 320 (TT and FF pass) | worst 306.6 ps of 320, 17.1 fF of 23.0 |
+| Slew and capacitance, every mode and corner | Liberty limits | worst 291.4 ps of 320, 17.8 fF of 23.0 | worst 306.6 ps of 320, 17.1 fF of 23.0 |
 | Router violations | none | 0 | 0 (the trunk's route) |
-| Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass, 36,782 shapes (`make own-widths`) | pass, 35,846 shapes |
-| DRC, LVS, antennas | clean | DRC passes on the default draw (52 of 260 windows); LVS passes; no antenna rules | DRC passes on the default draw and 22 seeded draws, 208 of 260 windows; LVS passes; no antenna rules |
+| Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass, 36,772 shapes (`make own-widths`) | pass, 35,846 shapes |
+| DRC, LVS, antennas | clean | DRC passes on the default draw and 14 seeded draws, 185 of 260 windows; LVS passes; no antenna rules | DRC passes on the default draw and 22 seeded draws, 208 of 260 windows; LVS passes; no antenna rules |
 | IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV |
 | Power, workload in F1 at SS | | 86.4 mW | 86.2 mW |
 
@@ -83,7 +82,8 @@ Closed:
   flop alone) holds for the new synchronizer.
 - The flow from synthesis to GDS with scan chains, one clock tree through the mux for F1 and F2,
   LVT flops on the paths that need them (runs/margin-1.rst), hold repair in S on every register
-  (runs/scan-hold-1.rst) and a threshold-swap ECO. The accumulator's loop and lane phase adders
+  (runs/scan-hold-1.rst) and an ECO round on the routed database that sizes up drivers for slew
+  and swaps thresholds. The accumulator's loop and lane phase adders
   are mapped alone, as written, so that ABC keeps their prefix trees. Each of the flow's stops and
   each own check has been seen to fail on a planted fault, and sign-off's faults check plants
   nine faults special to the block.
@@ -95,14 +95,17 @@ Closed:
 
 Open:
 
-- Slew at SS on one net (signoff/pending): an INVx1 drives 9 loads at 420.9 ps against 320. The next step is an ECO stage on the routed database that upsizes it, then sign-off and `--release`.
-- DRC has not been run over the whole die. Sign-off's drc draws 52 of 260 windows; on 1.2, 23
-  draws held 208 of them. No seeded draws were run on 1.3.
+- DRC has not been run over the whole die. On 1.3 the default draw and 14 seeded draws held 185
+  of the 260 windows and all passed; the rest lie over the playback SRAMs and in the die's
+  right-hand corners (runs/release-1.3-drc-windows.txt).
 - Windows that remain after the reset change (doc/design_review.rst, row 57): an assertion inside
   the registered stage's capture window, and `dac_valid` and `dac_data` taking the assertion edge
   apart for one cycle. Row 51 (an acknowledge held in the synchronizer at the assertion) has no
   bench case.
-- `make handoff-check` was not run on 1.3.
+- `make handoff-check` was not run on 1.3, so the hand-off SDCs of 1.3 have not been held to the
+  source constraints (it matched 9 of 9 on 1.1).
+- The four `scan_out` port nets reach up to 446.6 ps of slew at SS with the SDC's port load. No
+  Liberty or SDC limit applies at a port, and sign-off does not judge them.
 - The Liberty models carry no derate and one delay an arc, so chip hold at the block's ports must
   be timed flat.
 - The hand-off SDCs are Tcl for OpenSTA (`get_property`); no other timer has read them.
@@ -120,14 +123,14 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 10 min 26 s on an otherwise idle machine (9 steps, in a fresh clone of 271bb5e with HOME unset) |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 10 min 26 s on an otherwise idle machine (9 steps, in a fresh clone of 271bb5e with HOME unset), 18 min 40 s at 58af752 beside an 8-thread flow |
 | `make ci` | model and tables, the mux bench, the split-edge reset bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make bench`, `make mux-bench`, `make split-bench`, `make unit` | the testbench, the clock mux bench, the resets asserted just before an edge that two registers see apart, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
 | `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
-| `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO (a cell round, off unless `ECO_CELL_MODES` names modes, then threshold swaps) |
-| `make signoff` | every stage from a clean checkout to GDS, then the hand-off views, `signoff run signoff/awg.toml`, the own checks and the views' read-back; 91 min at eight threads to sign-off's verdict in build-11, then the own checks |
+| `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO on the routed database (drivers sized up for slew, cells added only for the modes in `ECO_CELL_MODES`, then threshold swaps) |
+| `make signoff` | every stage from a clean checkout to GDS, then the hand-off views, `signoff run signoff/awg.toml`, the own checks and the views' read-back; 208 min at eight threads to sign-off's verdict in build-13, beside other runs, then the own checks (build-11 took 91 min on a faster machine) |
 | `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the final layout (scan shift, four-state reset, SLVT, clock tree, outline, utilization, mux, wire widths), and each of them on one bad input, which it must fail |
 
 Hand-off, from the signed-off layout:
