@@ -571,8 +571,7 @@ An access in the first cycle after a reset ends is served as follows.
   clear. A MODE write is the exception. It is refused while ``STATUS.IDLE`` still reads 0, which
   lasts about four hclk cycles after the release, so firmware waits for IDLE first.
 * After hresetn: ``hreadyout`` is low after the first and second hclk edges after hresetn rises
-  and rises at the third, which also holds for a pulse between two edges. The first transfer
-  waits for it and is then served normally.
+  and rises at the third. The first transfer waits for it and is then served normally.
 * After s_aresetn or core_rst_n: ``s_axis_tready`` rises at the second s_clk edge after the later
   of the two resets rises. A word offered earlier waits. The first words are discarded up to and
   including the next ``tlast``.
