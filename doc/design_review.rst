@@ -506,7 +506,11 @@ is made.
      - moderate
      - The response registers keep their value through the core reset, and such an access completes
        normally (interface specification, Core accesses).
-     - None. No bench case holds the acknowledge in the synchronizer at the assertion.
+     - ``make split-bench``: core_rst_n_response sweeps the assertion across a TABLE read in
+       0.37 ns steps. It answers OKAY with the entry at each of the 22 points whose acknowledge
+       reaches the register file by the first hclk edge (11 of them with the acknowledge in the
+       synchronizer), and ERROR at the rest. A copy whose core clears its response at the reset
+       answers OKAY with 0 at 21 points.
    * - 52
      - If the two outputs of one synchronizer each sample a metastable first stage at the release,
        they can release one edge apart, and a transfer can be taken while ``hreadyout`` is still

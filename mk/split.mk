@@ -3,7 +3,7 @@
 SPLIT_DIR := $(BUILD)/split
 SPLIT_THREADS ?= 4
 SPLIT_SEED ?= 1
-SPLIT_TESTS := hresetn_apply hresetn_apply_at_once s_aresetn_block core_rst_n_access
+SPLIT_TESTS := hresetn_apply hresetn_apply_at_once s_aresetn_block core_rst_n_access core_rst_n_response
 SPLIT_RTL ?= $(BENCH_RTL)
 SPLIT_KIT_MODELS ?= $(KIT_MODELS)
 SPLIT_SRAMS ?= $(BENCH_SRAMS)

@@ -559,6 +559,86 @@ module awg_reset_split_tb;
     if (data !== OLD_ENTRY) fail($sformatf("the refused table write took effect: entry %h", data));
   endtask
 
+  // CORE_RST_N ACROSS A TABLE READ
+  // The reset falls at a swept point from the raise of the request to its
+  // completion. The read must answer OKAY with the entry exactly when its
+  // acknowledge has reached the register file by the first hclk edge after
+  // the assertion, although the core's response has met the reset by then,
+  // and the two-cycle ERROR otherwise. The bus is left with no access
+  // outstanding either way.
+  task automatic run_core_rst_n_response();
+    localparam logic [11:0] ENTRY = REG_TABLE + 12'h02C;
+    localparam logic [31:0] ENTRY_VALUE = 32'h5A3C_0F96;
+    localparam real STEP = 0.37;
+    localparam int POINTS = 60;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    bit crossing;
+    bit reached;
+    int completed = 0;
+    int completed_crossing = 0;
+    int refused = 0;
+    realtime offset;
+
+    power_up();
+    ahb_write(ENTRY, ENTRY_VALUE);
+
+    for (int point = 0; point < POINTS; point++) begin
+      offset = STEP * point;
+      hclk_wait(2);
+      fork
+        ahb_transfer(1'b0, ENTRY, 32'h0, data, error);
+        begin
+          wait (dut.u_regs.core_request === 1'b1);
+          #(offset);
+          if (dut.u_regs.bus_state === BUS_WAIT) begin
+            crossing = dut.core_acknowledge === 1'b1 && dut.u_regs.acknowledge_h !== 1'b1;
+            core_rst_n = 1'b0;
+            @(posedge hclk);
+            #(DEPOSIT);
+            reached = dut.u_regs.acknowledge_h === 1'b1;
+          end
+        end
+      join
+
+      if (core_rst_n === 1'b1) begin
+        note($sformatf("%0.2f ns after the raise: the read had ended, sweep stops", offset));
+        break;
+      end
+      note($sformatf("%0.2f ns after the raise: acknowledge in the synchronizer %b, reached by the first edge %b, responses %s, data %h",
+                     offset, crossing, reached, responses, data));
+      if (reached && (error || data !== ENTRY_VALUE)) begin
+        fail($sformatf("%0.2f ns after the raise: the acknowledge had reached the register file, but the read answered %s with %h, the entry holds %h",
+                       offset, error ? string'("ERROR") : string'("OKAY"), data, ENTRY_VALUE));
+      end else if (!reached && !error) begin
+        fail($sformatf("%0.2f ns after the raise: the acknowledge had not reached the register file, but the read answered OKAY with %h",
+                       offset, data));
+      end else if (error && responses.substr(responses.len() - 2, responses.len() - 1) != "ER") begin
+        fail($sformatf("%0.2f ns after the raise: the ERROR response is not two cycles: %s", offset, responses));
+      end
+      if (!error) completed++;
+      if (!error && crossing) completed_crossing++;
+      if (error) refused++;
+
+      hclk_wait(3);
+      core_rst_n = 1'b1;
+      wait_status(ST_CORE_RESET, 1'b0, 16, "core reset released");
+      ahb_read(REG_STATUS, status);
+      if (status[6] !== 1'b0 || status[8] !== 1'b0)
+        fail($sformatf("%0.2f ns after the raise: LATE_DONE %b CORE_BUSY %b after the release", offset, status[6],
+                       status[8]));
+      ahb_read(ENTRY, data);
+      if (data !== ENTRY_VALUE) fail($sformatf("%0.2f ns after the raise: the entry reads %h after the release", offset, data));
+    end
+
+    note($sformatf("OKAY %0d times (%0d with the acknowledge in the synchronizer at the assertion), ERROR %0d times",
+                   completed, completed_crossing, refused));
+    if (completed_crossing == 0) fail("no assertion met the acknowledge in the synchronizer and completed");
+    if (completed == completed_crossing) fail("no assertion met an acknowledge already held by the register file");
+    if (refused == 0) fail("no assertion came before the acknowledge reached the register file");
+  endtask
+
   // TEST SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
@@ -567,7 +647,8 @@ module awg_reset_split_tb;
       "hresetn_apply_at_once": run_hresetn_apply(1'b0);
       "s_aresetn_block":   run_s_aresetn_block();
       "core_rst_n_access": run_core_rst_n_access();
-      default:             fail("unknown test, give +test=hresetn_apply, hresetn_apply_at_once, s_aresetn_block or core_rst_n_access");
+      "core_rst_n_response": run_core_rst_n_response();
+      default:             fail("unknown test, give +test=hresetn_apply, hresetn_apply_at_once, s_aresetn_block, core_rst_n_access or core_rst_n_response");
     endcase
     #20;
     if (failures == 0) $display("PASS %s", test_name);

@@ -74,7 +74,9 @@ Closed:
   runs), which passes on the RTL and on both netlists. Its monitor holds `dac_data` to 0 whenever
   `dac_valid` is 0 once the core reset has acted. `make split-bench` asserts each reset 20 ps
   before an edge that two registers see apart, and each of its cases failed on the RTL before
-  the reset change (runs/release-1.3.rst).
+  the reset change (runs/release-1.3.rst). Its core_rst_n_response case sweeps the core reset
+  across a TABLE read and needs the entry, not 0, from every read whose acknowledge has reached
+  the register file (doc/design_review.rst, row 51).
 - The clock mux bench: 1,000 switches each way, every phase of core_clk at least 444 ps, and the
   2 ns separation of the two resets (doc/integration.rst, Reset order).
 - Constraints for F1, F2 and S with every exception's reason (doc/integration.rst, Timing
@@ -100,8 +102,7 @@ Open:
   right-hand corners (runs/release-1.3-drc-windows.txt).
 - Windows that remain after the reset change (doc/design_review.rst, row 57): an assertion inside
   the registered stage's capture window, and `dac_valid` and `dac_data` taking the assertion edge
-  apart for one cycle. Row 51 (an acknowledge held in the synchronizer at the assertion) has no
-  bench case.
+  apart for one cycle.
 - `make handoff-check` was not run on 1.3, so the hand-off SDCs of 1.3 have not been held to the
   source constraints (it matched 9 of 9 on 1.1).
 - The four `scan_out` port nets reach up to 446.6 ps of slew at SS with the SDC's port load. No
