@@ -10,7 +10,8 @@ what the chip must provide around each copy. Ports, registers and port timing ar
 Ratnapura-AWG interface specification.
 
 Figures below name the run that made them. build-13 is the release build of release 1.3, one
-``make signoff`` from a clean checkout (runs/release-1.3.rst). Figures from build-5 are those of
+``make signoff`` from a clean checkout (runs/release-1.3.rst), and build-16 repeats it with the
+same GDS body. Figures from build-5 are those of
 release 1.0, whose layout 1.1 and 1.2 kept (runs/release-1.0.rst), and stand where 1.3 was not
 measured. Their records are in runs/.
 Timing through the SRAMs rests on their typical-only views, and power and IR drop on the SRAM
@@ -87,7 +88,8 @@ file, for which corner and on which layout. Clocks must be propagated, as in sig
 
 The register nearest the mean is not the same at SS, TT and FF, so the hand-off has one file for
 each mode and corner (f1_ss.sdc to s_ff.sdc) and a chip timer reads the one of its corner. On
-build-5's layout the files name the registers that sign-off chose, in every mode and corner.
+the 1.3 layout (build-16) the files name the registers that sign-off's timing sessions chose, in
+every mode and corner (three pins in F1 and F2, one in S).
 
 The installed timer passes no clock edge through a clock gate whose test enable is tied, while
 sign-off's timer does. In S the generator and the read-back therefore hold the scan flops' SE pins
@@ -102,9 +104,9 @@ read the same netlist, parasitics and numbers, so any larger difference is a cha
 The tolerance is kept this small because the next register to the mean can lie only a few
 femtoseconds from the chosen one. ``make handoff`` runs the check first, and
 ``make handoff-faults`` shows it failing on F1's file at SS with clk_a referred to another
-register of the core tree. On build-5's layout every port of the nine files matched with no
-difference at the 0.1 fs that the check prints. In the fault run the changed pin moved 24 port
-slacks by about 0.03 ps, which failed the check.
+register of the core tree. On the 1.3 layout (build-16) every port of the nine files matched
+with no difference at the 0.1 fs that the check prints. In the fault run on build-5's layout the
+changed pin moved 24 port slacks by about 0.03 ps, which failed the check.
 
 Pins
 ====
