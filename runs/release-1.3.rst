@@ -335,4 +335,78 @@ and 183 were not drawn on 1.3. scripts/drc_windows.py wrote runs/release-1.3-drc
 - the 75 windows that no draw held lie over the playback SRAMs (columns 0 to 9, rows 0 to 4 and
   8 to 12) and in the die's right-hand corners (columns 15 to 19, rows 0 to 2, 11 and 12).
 
-Not run on 1.3: ``make handoff-check``, and DRC over the 75 windows above.
+build-13's session ran neither ``make handoff-check`` nor DRC over the 75 windows above. build-16
+below does the first and draws more of the second.
+
+build-16
+--------
+
+The machine was replaced again and its build folders went with it. One ``env -u HOME make signoff
+THREADS=8 SIGNOFF_JOBS=7`` in a clean checkout of d09dffc (58af752 and one sentence of
+doc/interface.rst) with an empty build folder, on a faster machine, started at 17:05. The GDS
+came after 82 minutes, the verdict after 105 and the end after 110. The GDS body has build-13's
+SHA-256 sum (724ebf8c...), and every figure of the table above is build-13's::
+
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: 9 passed, 0 failed
+   wire widths: pass, 36772 shapes on M4 to M7
+
+``signoff run signoff/awg.toml --release -j 7 --out build/signoff/release16`` on that layout, in
+the checkout moved to 763e043 (the split bench's new case and these notes), took 24 minutes::
+
+   PASS  faults       9 of 9 items passed, 346 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS awg: 31 passed; not applicable: frozen, antenna, levels
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``make handoff-check -j 2`` ran beside sign-off after the views and took 18 minutes. Each of the
+nine files matched the source constraints at every port::
+
+   largest difference 0.0000 ps, tolerance 0.001 ps
+   handoff-check: build/views/handoff/f1_ss.sdc matches the source constraints at every port, F1 at SS
+
+The reference pins that the generator wrote (``handoff:`` lines of each log) were compared with
+the ``-reference_pin`` arguments of sign-off's effective.sdc of the same mode and corner. All
+nine sets are equal, three pins in F1 and F2 and one in S.
+
+Split bench, row 51
+~~~~~~~~~~~~~~~~~~~
+
+``make split-bench`` gained core_rst_n_response, which sweeps core_rst_n across a TABLE read in
+0.37 ns steps from the raise of the request until the read has ended. It passes on the RTL::
+
+   core_rst_n_response: OKAY 22 times (11 with the acknowledge in the synchronizer at the assertion), ERROR 22 times
+
+In a scratch copy whose core clears ``response_ok`` and ``response_data`` at the first core edge
+of the reset, as the plan had it before the design review, it failed at 21 of the 22 points that
+should answer OKAY::
+
+   FAIL core_rst_n_response: 8.14 ns after the raise: the acknowledge had reached the register file, but the read answered OKAY with 00000000, the entry holds 5a3c0f96
+
+At the 22nd point (15.91 ns) the assertion comes 0.09 ns before the hclk edge that completes the
+read, and that copy's response was still whole at the edge.
+
+More drc draws
+~~~~~~~~~~~~~~
+
+On build-16's layout we drew the eight seeds of 1.2's list that build-13's session left (95, 119,
+133, 135, 167, 180, 182 and 183) with ``signoff run signoff/awg.toml --only drc --seed N -j 4``,
+each in its own ``--out`` (build/signoff/drc16-sN). To reach the windows that 1.2's list misses,
+we started draws of seeds 205 to 246 and stopped each once its clips were written, named their
+windows with scripts/drc_windows.py's window function and deleted the clips. Seeds were then
+picked greedily for the windows still unheld: 206, 207, 212, 213, 215, 216, 217, 219, 227, 229,
+230, 231, 236, 239, 240, 242, 244 and 245, which add one to three windows each. The 26 draws ran
+in two to four lanes, 8 to 10 minutes each. scripts/drc_windows.py wrote
+runs/release-1.3-drc-windows-b16.txt over them, sign-off's default draw and the release run's:
+
+- every draw passed, with drc_violations 0 (18,168 to 19,669 stock markers a draw);
+- on build-16 they hold 210 of the 260 windows;
+- with build-13's 14 draws (runs/release-1.3-drc-windows.txt), on the same GDS body, **229 of
+  the 260 windows** are held by 40 seeded draws and the default.
+
+The 31 windows that no draw held are (0,1) (0,2) (0,11) (1,0) (1,1) (2,3) (2,10) (3,0) (3,1)
+(3,2) (3,3) (3,9) (3,10) (3,12) (4,0) (4,3) (4,9) (5,9) (5,10) (5,11) (5,12) (6,1) (6,11) (7,1)
+(7,3) (7,10) (8,1) (8,2) (8,10) (8,11) and (18,0). All but (18,0) lie over the playback SRAMs. The
+command draws them rarely, so each more seed adds about one window. We stopped there.

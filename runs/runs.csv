@@ -86,3 +86,8 @@ ci-4,2026-12-23,58af752,ci,,,,,,,".ci/run in a fresh clone with HOME unset besid
 signoff-build13,2026-12-23,58af752,signoff,11.7,0.0,1.3,0,0,7904,"build-13, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset: SIGNOFF PASS awg, 31 passed (faults 8 of 8, record 20 of 20), worst slew 291.4 ps of 320 at SS; own checks 9 of 9, views read back; GDS body SHA-256 724ebf8c..., as build-12; 208 min to the verdict, 221 min in all, beside CI and two drc lanes on a slower machine"
 release-1.3,2026-12-23,58af752,signoff,11.7,0.0,1.3,0,0,7904,"signoff run --release -j 7 --out build/signoff/release on build-13's layout beside two drc lanes: SIGNOFF PASS, 31 passed, faults 9 of 9 with the release-only scan fault, mutants 29 of 30 and 20 of 20; 40 min"
 drc-draws-1.3,2026-12-23,58af752,signoff,,,,,0,,"signoff --only drc on build-13's layout with seeds 1, 2, 6, 8, 11, 12, 19, 27, 28, 30, 35, 39, 45, 53, each in its own --out at 4 jobs, two lanes, 15 to 25 min each: every draw passes (drc_violations 0); with the release run's default draw 185 of 260 windows held (scripts/drc_windows.py, runs/release-1.3-drc-windows.txt); lanes stopped before seeds 95 to 183"
+signoff-build16,2026-12-23,d09dffc,signoff,11.7,0.0,1.3,0,0,7904,"build-16, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset, on a faster machine: SIGNOFF PASS awg, 31 passed, own checks 9 of 9, views read back; GDS body SHA-256 724ebf8c..., as build-13, and build-13's figures; GDS at 82 min, verdict at 105, 110 min in all"
+handoff-1.3,2026-12-23,d09dffc,handoff,,,,,,,"make handoff-check -j 2 on build-16's layout: the nine SDCs (F1, F2, S at SS, TT, FF) match the source constraints at every port, largest difference 0.0000 ps; reference pins equal to those of sign-off's effective.sdc in every mode and corner; 18 min"
+release-1.3b,2026-12-23,763e043,signoff,11.7,0.0,1.3,0,0,7904,"signoff run --release -j 7 --out build/signoff/release16 on build-16's layout: SIGNOFF PASS, 31 passed, faults 9 of 9, record 20 of 20; 24 min"
+drc-draws-1.3b,2026-12-23,d09dffc,signoff,,,,,0,,"signoff --only drc on build-16's layout with 26 seeds (95 to 183 of 1.2's list, and 206 to 245 picked for unheld windows), own --out each at 4 jobs, 8 to 10 min each: every draw passes (drc_violations 0); 210 of 260 windows on build-16, 229 with build-13's 14 draws (runs/release-1.3-drc-windows-b16.txt)"
+split-row51,2026-12-23,16e9841,bench,,,,,,,"make split-bench, new case core_rst_n_response: 22 OKAY with the entry (11 with the acknowledge in the synchronizer) and 22 two-cycle ERROR, pass; a scratch copy whose core clears its response at the reset fails at 21 points (OKAY with 00000000)"

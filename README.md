@@ -39,14 +39,17 @@ the layout from RTL and gave **SIGNOFF PASS** (31 checks, faults 8 of 8, record 
 outline, utilization, mux bench, wire widths) and the views read back. `signoff run --release` on
 the same layout then passed as well (31 checks, faults 9 of 9 with the release-only scan fault). build-13 repeats
 build-12, the clean build of 7c0fbcf, with the same stage counts and GDS body (SHA-256
-724ebf8c...). Commits after 58af752 change only records and documents. The reset mend is
-closed: every test that failed on the RTL before it passes, the bench's on the RTL and on both
-netlists and the split bench's on the RTL.
+724ebf8c...). build-16, the same command on a clean checkout of d09dffc on a faster machine
+(110 min, 105 to the verdict), gave SIGNOFF PASS with the same figures and GDS body, and
+`signoff run --release` on its layout at 763e043 passed again (31 checks, faults 9 of 9).
+Commits after 58af752 change only records, documents and the split bench, which runs on the
+RTL. The reset mend is closed: every test that failed on the RTL before it passes, the bench's on
+the RTL and on both netlists and the split bench's on the RTL.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
 
-| Target (specification) | Limit | 1.3: build-13, 58af752 | 1.2: build-8 and build-10, cfc30f0 and f395b79 |
+| Target (specification) | Limit | 1.3: build-13 and build-16, 58af752 and d09dffc | 1.2: build-8 and build-10, cfc30f0 and f395b79 |
 |---|---|---|---|
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 |
@@ -64,7 +67,7 @@ limits, so they are estimates.
 | Slew and capacitance, every mode and corner | Liberty limits | worst 291.4 ps of 320, 17.8 fF of 23.0 | worst 306.6 ps of 320, 17.1 fF of 23.0 |
 | Router violations | none | 0 | 0 (the trunk's route) |
 | Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass, 36,772 shapes (`make own-widths`) | pass, 35,846 shapes |
-| DRC, LVS, antennas | clean | DRC passes on the default draw and 14 seeded draws, 185 of 260 windows; LVS passes; no antenna rules | DRC passes on the default draw and 22 seeded draws, 208 of 260 windows; LVS passes; no antenna rules |
+| DRC, LVS, antennas | clean | DRC passes on the default draw and 40 seeded draws, 229 of 260 windows; LVS passes; no antenna rules | DRC passes on the default draw and 22 seeded draws, 208 of 260 windows; LVS passes; no antenna rules |
 | IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV |
 | Power, workload in F1 at SS | | 86.4 mW | 86.2 mW |
 
@@ -94,17 +97,19 @@ Closed:
 - Hand-off views: the LEF and the Liberty models at SS, TT and FF in views/ (1.3; views/1.1/ and
   views/1.2/ hold those releases'), which sign-off holds equal to the ones `make views` builds,
   read back by `make views-check`.
+- Hand-off SDCs: on the 1.3 layout (build-16) `make handoff-check` matched every port's setup and
+  hold slack of the nine files (F1, F2 and S at SS, TT and FF) to the source constraints, with
+  no difference at 0.1 fs, and the files name the reference pins that sign-off's sessions chose.
 
 Open:
 
-- DRC has not been run over the whole die. On 1.3 the default draw and 14 seeded draws held 185
-  of the 260 windows and all passed; the rest lie over the playback SRAMs and in the die's
-  right-hand corners (runs/release-1.3-drc-windows.txt).
+- DRC has not been run over the whole die. On 1.3 the default draw and 40 seeded draws (build-13
+  and build-16, one GDS body) held 229 of the 260 windows and all passed. The other 31 lie over
+  the playback SRAMs but one, in the die's lower right-hand corner (runs/release-1.3.rst, More drc
+  draws).
 - Windows that remain after the reset change (doc/design_review.rst, row 57): an assertion inside
   the registered stage's capture window, and `dac_valid` and `dac_data` taking the assertion edge
   apart for one cycle.
-- `make handoff-check` was not run on 1.3, so the hand-off SDCs of 1.3 have not been held to the
-  source constraints (it matched 9 of 9 on 1.1).
 - The four `scan_out` port nets reach up to 446.6 ps of slew at SS with the SDC's port load. No
   Liberty or SDC limit applies at a port, and sign-off does not judge them.
 - The Liberty models carry no derate and one delay an arc, so chip hold at the block's ports must
