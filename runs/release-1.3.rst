@@ -335,8 +335,8 @@ and 183 were not drawn on 1.3. scripts/drc_windows.py wrote runs/release-1.3-drc
 - the 75 windows that no draw held lie over the playback SRAMs (columns 0 to 9, rows 0 to 4 and
   8 to 12) and in the die's right-hand corners (columns 15 to 19, rows 0 to 2, 11 and 12).
 
-build-13's session ran neither ``make handoff-check`` nor DRC over the 75 windows above. build-16
-below does the first and draws more of the second.
+The runs on build-13 included neither ``make handoff-check`` nor DRC over the 75 windows above.
+build-16 below does the first and draws more of the second.
 
 build-16
 --------
@@ -391,7 +391,7 @@ read, and that copy's response was still whole at the edge.
 More drc draws
 ~~~~~~~~~~~~~~
 
-On build-16's layout we drew the eight seeds of 1.2's list that build-13's session left (95, 119,
+On build-16's layout we drew the eight seeds of 1.2's list not drawn on build-13 (95, 119,
 133, 135, 167, 180, 182 and 183) with ``signoff run signoff/awg.toml --only drc --seed N -j 4``,
 each in its own ``--out`` (build/signoff/drc16-sN). To reach the windows that 1.2's list misses,
 we started draws of seeds 205 to 246 and stopped each once its clips were written, named their
