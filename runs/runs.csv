@@ -91,3 +91,4 @@ handoff-1.3,2026-12-23,d09dffc,handoff,,,,,,,"make handoff-check -j 2 on build-1
 release-1.3b,2026-12-23,763e043,signoff,11.7,0.0,1.3,0,0,7904,"signoff run --release -j 7 --out build/signoff/release16 on build-16's layout: SIGNOFF PASS, 31 passed, faults 9 of 9, record 20 of 20; 24 min"
 drc-draws-1.3b,2026-12-23,d09dffc,signoff,,,,,0,,"signoff --only drc on build-16's layout with 26 seeds (95 to 183 of 1.2's list, and 206 to 245 picked for unheld windows), own --out each at 4 jobs, 8 to 10 min each: every draw passes (drc_violations 0); 210 of 260 windows on build-16, 229 with build-13's 14 draws (runs/release-1.3-drc-windows-b16.txt)"
 split-row51,2026-12-23,16e9841,bench,,,,,,,"make split-bench, new case core_rst_n_response: 22 OKAY with the entry (11 with the acknowledge in the synchronizer) and 22 two-cycle ERROR, pass; a scratch copy whose core clears its response at the reset fails at 21 points (OKAY with 00000000)"
+ci-5,2026-12-23,089e132,ci,,,,,,,".ci/run in a fresh clone with HOME unset on an otherwise idle machine: 558 s, 9 of 9 steps passed, the split bench with core_rst_n_response"
