@@ -150,3 +150,7 @@ set_max_delay -ignore_clock_latency $clk_a_period -from [get_cells u_clock_mux.c
 set_false_path -hold -from [get_cells u_clock_mux.clk_a_stopped*] -to [get_cells {u_clock_mux.enable_a_stage1* u_clock_mux.enable_a_reg}]
 set_max_delay -ignore_clock_latency $clk_b_period -from [get_cells u_clock_mux.clk_b_stopped*] -to [get_cells {u_clock_mux.enable_b_stage1* u_clock_mux.enable_b_reg}]
 set_false_path -hold -from [get_cells u_clock_mux.clk_b_stopped*] -to [get_cells {u_clock_mux.enable_b_stage1* u_clock_mux.enable_b_reg}]
+# The init clears the clk_b chain at its eighth clk_a edge, by which time a
+# running clk_b has already emptied it: bounded by the clk_b period.
+set_max_delay -ignore_clock_latency $clk_b_period -from [get_cells {u_clock_mux.init_age[7]_reg}] -to [get_cells {u_clock_mux.enable_b_stage1* u_clock_mux.enable_b_reg}]
+set_false_path -hold -from [get_cells {u_clock_mux.init_age[7]_reg}] -to [get_cells {u_clock_mux.enable_b_stage1* u_clock_mux.enable_b_reg}]

@@ -27,6 +27,24 @@ module awg_core_clock_mux (
   assign request_a = !(select_b && init_n) && !enable_b_stage1 && !enable_b;
   assign request_b = select_b && init_n && !enable_a_stage1 && !enable_a;
 
+  // INIT CLEAR OF THE CLK_B CHAIN
+  // The init holds the detectors cleared, so it clears the clk_b chain
+  // itself at its eighth clk_a edge, at least 6.2 ns in. The init drops
+  // request_b, so a running clk_b has emptied the chain within three of its
+  // falling edges by then, and the clear acts only on a stopped clk_b.
+  logic [7:0] init_age;
+  logic clear_b;
+
+  always_ff @(posedge clk_a or posedge init_n) begin
+    if (init_n) begin
+      init_age <= 8'd0;
+    end else begin
+      init_age <= {init_age[6:0], 1'b1};
+    end
+  end
+
+  assign clear_b = clk_b_stopped || init_age[7];
+
   // A stopped clock cannot take its enable down, so its detector clears the
   // chain asynchronously. This is safe because that clock has no edges.
   always_ff @(negedge clk_a or posedge clk_a_stopped) begin
@@ -39,8 +57,8 @@ module awg_core_clock_mux (
     end
   end
 
-  always_ff @(negedge clk_b or posedge clk_b_stopped) begin
-    if (clk_b_stopped) begin
+  always_ff @(negedge clk_b or posedge clear_b) begin
+    if (clear_b) begin
       enable_b_stage1 <= 1'b0;
       enable_b <= 1'b0;
     end else begin

@@ -39,8 +39,8 @@ reason = "the flow swaps the functional flops for scan flops and stitches the 16
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "hresetn"]
-to = ["u_clock_mux.toggle_a_reg", "u_clock_mux.toggle_b_reg", "u_clock_mux.toggle_a_last_reg", "u_clock_mux.toggle_b_last_reg", "u_clock_mux.quiet_a_count[*]_reg", "u_clock_mux.quiet_b_count[*]_reg", "u_clock_mux.clk_a_stopped_reg", "u_clock_mux.clk_b_stopped_reg", "u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_b_stage1_reg"]
-reason = "init_n, both resets asserted, clears the stopped-clock detectors asynchronously and holds each enable chain's request low; a release one cycle late only delays a stopped flag or a request by that cycle, and the mux bench asserts init in each mode"
+to = ["u_clock_mux.toggle_a_reg", "u_clock_mux.toggle_b_reg", "u_clock_mux.toggle_a_last_reg", "u_clock_mux.toggle_b_last_reg", "u_clock_mux.quiet_a_count[*]_reg", "u_clock_mux.quiet_b_count[*]_reg", "u_clock_mux.clk_a_stopped_reg", "u_clock_mux.clk_b_stopped_reg", "u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_b_stage1_reg", "u_clock_mux.init_age[*]_reg"]
+reason = "init_n, both resets asserted, clears the stopped-clock detectors asynchronously, holds each enable chain's request low and starts the init's count of clk_a edges; a release or start one cycle late only delays a stopped flag, a request or the init's clear of the clk_b chain by that cycle, and the mux bench asserts init in each mode"
 
 [[crossing]]
 scheme = "reset"
@@ -121,6 +121,12 @@ scheme = "other"
 from = ["u_clock_mux.clk_a_stopped_reg", "u_clock_mux.clk_b_stopped_reg"]
 to = ["u_clock_mux.enable_a_stage1_reg", "u_clock_mux.enable_a_reg", "u_clock_mux.enable_b_stage1_reg", "u_clock_mux.enable_b_reg"]
 reason = "a stopped flag clears the enable chain of a clock that has no edges, so the chain cannot go metastable"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.init_age[7]_reg"]
+to = ["u_clock_mux.enable_b_stage1_reg", "u_clock_mux.enable_b_reg"]
+reason = "the init clears the clk_b chain at its eighth clk_a edge; the init holds request_b low, so a running clk_b has emptied the chain by then and the clear acts only on a clock without edges, as the clock mux bench checks with clk_b running and stopped"
 
 # STRUCTURE
 [[allow]]

@@ -11,6 +11,8 @@ module awg_clock_mux_tb;
   localparam int SWITCHES_EACH_WAY = 1000;
   localparam int STOP_DETECT_LIMIT = 24;  // cycles of the watching clock
   localparam real RESET_SEPARATION = 2.0; // least time from one reset's release to the other's assertion
+  localparam real INIT_LEAST = 32.0;      // 8 hclk cycles
+  localparam real INIT_FOLLOW = 16.0;     // last part of an init in which core_clk must follow clk_a
 
   // DUT AND STIMULUS
   logic clk_a;
@@ -59,7 +61,7 @@ module awg_clock_mux_tb;
   // A source holds its level while its run flag is low. A shift lengthens
   // one phase, which moves the clock to a new random phase.
   logic clk_a_run = 1'b1;
-  logic clk_b_run = 1'b1;
+  logic clk_b_run = 1'b0;               // started after the power-up init
   real clk_a_shift = 0.0;
   real clk_b_shift = 0.0;
 
@@ -366,6 +368,58 @@ module awg_clock_mux_tb;
     #(random_time(5.0, 20.0));
   endtask
 
+  // In F2, clk_b stops and the init follows within 10 clk_a cycles, before
+  // clk_b can be reported stopped. core_clk must run on clk_a by the last
+  // INIT_FOLLOW of the init, which lasts from 8 hclk cycles to 60 clk_a cycles.
+  task automatic init_after_clk_b_stop(bit level);
+    real length;
+    int checks_before;
+    select_b = 1'b1;
+    settle_and_follow(SOURCE_B);
+    #(random_time(0.0, 5.0));
+    follow_source = SOURCE_NONE;
+    stop_clock(1'b1, level);
+    repeat ($unsigned($random(seed)) % 11) @(posedge clk_a);
+    #(random_time(0.0, CLK_A_PERIOD));
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    length = random_time(INIT_LEAST, 60 * CLK_A_PERIOD);
+    checks_before = follow_checks;
+    fork
+      begin
+        #(random_time(0.0, 16.0));
+        select_b = 1'b0;
+      end
+      begin
+        realtime start;
+        start = $realtime;
+        fork
+          @(posedge core_clk);
+          #(length);
+        join_any
+        disable fork;
+        if ($realtime - start < length)
+          $display("init after clk_b stopped at %b: core_clk rises %0.2f ns in", level, $realtime - start);
+      end
+      begin
+        #(length - INIT_FOLLOW);
+        follow_source = SOURCE_A;
+        #(INIT_FOLLOW);
+      end
+    join
+    if (follow_checks - checks_before < 2 * int'(INIT_FOLLOW / CLK_A_PERIOD) - 2)
+      fail($sformatf("only %0d follow checks in the last %0.1f ns of the init", follow_checks - checks_before, INIT_FOLLOW));
+    if (enable_b_status !== 1'b0) fail("enable_b_status is not 0 at the end of the init");
+    hresetn = 1'b1;
+    #(random_time(0.0, 4.0));
+    core_rst_n = 1'b1;
+    expect_stopped_flag(1'b1, 1'b1);
+    #(random_time(5.0, 20.0));
+    start_clocks();
+    expect_stopped_flag(1'b1, 1'b0);
+    #(random_time(5.0, 20.0));
+  endtask
+
   // TEST MODE
   // test_mode is static on silicon. The bench changes it only at moments
   // that leave both neighbouring phases of core_clk long, so the phase
@@ -426,10 +480,31 @@ module awg_clock_mux_tb;
     phase_count = 0;
     follow_checks = 0;
 
-    #20.0;
+    // Power-up with clk_b not running and both of its enable flops set, which
+    // a real flop can do. The init must still start core_clk on clk_a, and
+    // the monitors start at its first known high level.
+    force dut.enable_b_stage1 = 1'b1;
+    force dut.enable_b = 1'b1;
+    #0.001;
+    release dut.enable_b_stage1;
+    release dut.enable_b;
+    fork
+      begin
+        wait (core_clk === 1'b1);
+        monitor_on = 1'b1;
+        follow_source = SOURCE_A;
+        $display("power-up init: core_clk rises %0.2f ns in", $realtime);
+      end
+    join_none
+    #(INIT_LEAST - 0.001);
+    if (!monitor_on) fail("core_clk did not start on clk_a in the power-up init");
+    else if (follow_checks < 2 * int'(INIT_FOLLOW / CLK_A_PERIOD))
+      fail($sformatf("only %0d follow checks in the power-up init", follow_checks));
     monitor_on = 1'b1;
     hresetn = 1'b1;
     core_rst_n = 1'b1;
+    #(random_time(0.0, 4.0));
+    clk_b_run = 1'b1;
     settle_and_follow(SOURCE_A);
 
     $display("random switching");
@@ -450,6 +525,12 @@ module awg_clock_mux_tb;
     stop_selected(1'b1, 1'b0);
     stop_idle(1'b0, 1'b1);
     stop_idle(1'b1, 1'b0);
+
+    $display("init after clk_b stops in F2");
+    init_after_clk_b_stop(1'b0);
+    init_after_clk_b_stop(1'b1);
+    init_after_clk_b_stop(1'b0);
+    init_after_clk_b_stop(1'b1);
 
     $display("test mode");
     test_mode_cases();

@@ -63,6 +63,62 @@
     monitor_wait_group(run_value(2), 4 * run_value(2));
     stop_playback();
     expect_counters(0, 0);
+
+    init_after_clk_b_stop();
+  endtask
+
+  // INIT AFTER A CLK_B STOP
+  // The engine plays in F2, clk_b stops, and three clk_a cycles later the
+  // chip starts an init of 60 clk_a cycles, before clk_b can be reported
+  // stopped. The init moves core_clk to clk_a, so the core reset acts inside
+  // it and the group at its end is zero with dac_valid low. The groups are
+  // not judged against the model here, since the kept half plays with the F2
+  // coefficients.
+  task automatic init_after_clk_b_stop();
+    int edges;
+    ahb::write(REG_MODE, 32'h1);
+    ahb::wait_status(ST_CLK_B_ACTIVE, 1'b1, 16, "clk_b selected before the stop");
+    core_on_b = 1'b1;
+    monitor_off();
+    write_ctrl(1'b1);
+    ahb::wait_status(ST_ARMED, 1'b1, 16, "armed after RUN");
+    core_wait(1);
+    dac_sync = 1'b1;
+    core_wait(1);
+    dac_sync = 1'b0;
+    edges = 0;
+    while (dac_valid !== 1'b1 && edges < 2 * LATENCY) begin
+      core_wait(1);
+      edges++;
+    end
+    core_wait(8);
+    if (dac_valid !== 1'b1 || dac_data === 56'h0)
+      fail($sformatf("not playing in F2 when clk_b stops: %s", group_text(dac_valid, dac_data)));
+
+    clk_b_on = 1'b0;
+    repeat (3) @(posedge clk_a);
+    #(DRIVE);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    s_aresetn = 1'b0;
+    core_on_b = 1'b0;
+    stream_limit = stream_position;
+    repeat (60) @(posedge clk_a);
+    if (dac_valid !== 1'b0 || dac_data !== 56'h0)
+      fail($sformatf("init after a clk_b stop: group at its end %s", group_text(dac_valid, dac_data)));
+
+    #(DRIVE);
+    hresetn = 1'b1;
+    s_aresetn = 1'b1;
+    hclk_wait(12);
+    monitor_idle();
+    core_rst_n = 1'b1;
+    ahb::wait_status(ST_CORE_RESET, 1'b0, 16, "core reset released after the init");
+    ahb::expect_value(REG_MODE, 32'h0, 32'h1);
+    ahb::expect_value(REG_STATUS, (32'h1 << ST_CLK_B_STOPPED) | 32'h1,
+                      (32'h1 << ST_CLK_B_STOPPED) | (32'h1 << ST_CLK_B_ACTIVE) | 32'h7);
+    clk_b_on = 1'b1;
+    ahb::wait_status(ST_CLK_B_STOPPED, 1'b0, 8, "clk_b running after the init");
   endtask
 
   // PM
