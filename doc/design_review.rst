@@ -7,7 +7,8 @@ from the requirements and the plan. Each row below is a fault they showed with a
 the change made to the plan, and the testbench run or flow run that covers it. Rows 17 to 49 are
 cases found later, in the design and its builds, which had the same treatment and are built into
 the specification. Rows 50 to 57 came from a review of the plan of the reset change (rows 45 to
-49) against the specification, before its layout run, and row 58 from that run.
+49) against the specification, before its layout run, and row 58 from that run. Row 59 was found in the
+design after release 1.3.
 
 Testbench runs are those of ``make bench``, which all pass on the RTL as built, and the clock mux
 bench is ``make mux-bench``. Rows 11 to 16 name the script or constraint that builds the fix and
@@ -568,3 +569,16 @@ is made.
      - The output asserted at once is the second stage, as before, and the output asserted at an
        edge is the OR of the second stage and a plain third stage (row 52).
      - Sign-off's crossings check on the release layout (runs/release-1.3.rst).
+   * - 59
+     - In F2 with the engine playing, clk_b stops and the init follows within 16 clk_a cycles. The
+       init holds the clk_b detector cleared, and request_a needs the clk_b chain at 0, which a
+       stopped clk_b cannot clear. core_clk has no edge in the init, and ``dac_valid`` and
+       ``dac_data`` keep the last group until the 18th clk_a edge after it. A power-up before
+       PLL B runs, with a clk_b enable flop up at 1, does the same.
+     - moderate
+     - The init clears the clk_b chain asynchronously at its eighth clk_a edge, when a running
+       clk_b has already emptied it, so core_clk rises on clk_a by the init's eleventh clk_a
+       edge (specification, Clocks and the clock mux).
+     - Clock mux bench (power-up without clk_b, enable flops forced to 1, and four inits 0 to 10
+       clk_a cycles after clk_b stops low or high, each with the 444 ps phase check), bench
+       f2_stream (an init three clk_a cycles after clk_b stops while playing in F2).

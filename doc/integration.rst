@@ -612,6 +612,13 @@ These exceptions are in every mode, since clk_a and clk_b clock the mux's own fl
        metastable.
      - Listed, not verified by the crossings check. Clock mux bench, stopped clocks. Bench
        dead_clock.
+   * - ``init_age[7]`` into the clk_b enable chain, the clk_b period
+     - other
+     - The init clears the clk_b chain at its eighth clk_a edge. The init has dropped the clk_b
+       request, so a running clk_b has emptied the chain by then and the clear acts only on a
+       clock without edges.
+     - Listed, not verified by the crossings check. Clock mux bench, init after a clk_b stop
+       and power-up without clk_b. Bench f2_stream.
 
 Sign-off entries
 ----------------

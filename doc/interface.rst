@@ -564,6 +564,10 @@ s_aresetn), and once released it must stay released for at least three such cycl
        `Requests that meet`_). A COUNTERS read that completes this way clears the counts unread
        (see `COUNTERS`_).
 
+hresetn and core_rst_n asserted together are the init. It moves core_clk to clk_a by its
+eleventh clk_a edge, whether clk_b runs, has stopped or has not started since power-up, so
+``dac_valid`` and ``dac_data`` are 0 from that edge until the init ends.
+
 An access in the first cycle after a reset ends is served as follows.
 
 * After core_rst_n: a core access completes normally, with more wait states than usual, because

@@ -451,6 +451,16 @@ initialised only by the init, synchronously at the falling edge of their own clo
 asynchronously when that clock is reported stopped. The init selects clk_a, and the mux
 moves to it through the interlock, so core_clk runs on clk_a by the time the init ends.
 
+The init holds both detectors cleared, so they cannot release a clk_b that stopped just before
+the init or has not started since power-up. The init therefore clears the clk_b chain itself.
+An eight-stage shift register on clk_a (``init_age``), cleared while the init is released,
+clears the chain asynchronously at the init's eighth clk_a edge, at least 6.2 ns after the
+init begins. The init drops the clk_b request, so a running clk_b empties its chain within
+three of its falling edges (3.1 ns), and the clear only ever meets a chain that is already
+empty or a clk_b without edges. core_clk then rises on clk_a at the tenth clk_a edge of the
+init, or the eleventh if the first stage misses the edge after the init begins. The shortest
+init, 8 hclk cycles, holds 36 clk_a edges, so the core reset acts well inside it.
+
 The mux and every clock buffer on the core tree are SLVT. The clock gates take SE from
 ``scan_en``. No ICG enable is ever held by case analysis.
 

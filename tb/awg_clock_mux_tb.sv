@@ -13,6 +13,7 @@ module awg_clock_mux_tb;
   localparam real RESET_SEPARATION = 2.0; // least time from one reset's release to the other's assertion
   localparam real INIT_LEAST = 32.0;      // 8 hclk cycles
   localparam real INIT_FOLLOW = 16.0;     // last part of an init in which core_clk must follow clk_a
+  localparam int INIT_START_EDGES = 11;   // latest clk_a edge of an init at which core_clk rises
 
   // DUT AND STIMULUS
   logic clk_a;
@@ -129,6 +130,24 @@ module awg_clock_mux_tb;
       have_edge = 1'b1;
     end
   end
+
+  // INIT START
+  // clk_a rising edges since the init began, and the check that core_clk
+  // rises on clk_a by the INIT_START_EDGES-th of them.
+  int init_clk_a_edges = 0;
+
+  always @(negedge init_n) init_clk_a_edges = 0;
+
+  always @(posedge clk_a) begin
+    if (init_n === 1'b0) init_clk_a_edges++;
+  end
+
+  task automatic check_init_start(string what);
+    #0.0001;
+    $display("%s: core_clk rises at clk_a edge %0d of the init", what, init_clk_a_edges);
+    if (init_clk_a_edges > INIT_START_EDGES)
+      fail($sformatf("%s: core_clk rose only at clk_a edge %0d of the init", what, init_clk_a_edges));
+  endtask
 
   // FOLLOW CHECK
   // While a source is settled, core_clk must equal it shortly after every
@@ -399,7 +418,7 @@ module awg_clock_mux_tb;
         join_any
         disable fork;
         if ($realtime - start < length)
-          $display("init after clk_b stopped at %b: core_clk rises %0.2f ns in", level, $realtime - start);
+          check_init_start($sformatf("init after clk_b stopped at %b", level));
       end
       begin
         #(length - INIT_FOLLOW);
@@ -493,7 +512,7 @@ module awg_clock_mux_tb;
         wait (core_clk === 1'b1);
         monitor_on = 1'b1;
         follow_source = SOURCE_A;
-        $display("power-up init: core_clk rises %0.2f ns in", $realtime);
+        check_init_start("power-up init");
       end
     join_none
     #(INIT_LEAST - 0.001);
