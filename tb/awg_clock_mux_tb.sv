@@ -144,9 +144,12 @@ module awg_clock_mux_tb;
 
   task automatic check_init_start(string what);
     #0.0001;
-    $display("%s: core_clk rises at clk_a edge %0d of the init", what, init_clk_a_edges);
-    if (init_clk_a_edges > INIT_START_EDGES)
+    if (init_n !== 1'b0)
+      fail($sformatf("%s: core_clk rose only after the init, which had %0d clk_a edges", what, init_clk_a_edges));
+    else if (init_clk_a_edges > INIT_START_EDGES)
       fail($sformatf("%s: core_clk rose only at clk_a edge %0d of the init", what, init_clk_a_edges));
+    else
+      $display("%s: core_clk rises at clk_a edge %0d of the init", what, init_clk_a_edges);
   endtask
 
   // FOLLOW CHECK
@@ -410,15 +413,18 @@ module awg_clock_mux_tb;
         select_b = 1'b0;
       end
       begin
-        realtime start;
-        start = $realtime;
+        bit rose;
+        rose = 1'b0;
         fork
-          @(posedge core_clk);
+          begin
+            @(posedge core_clk);
+            rose = 1'b1;
+          end
           #(length);
         join_any
         disable fork;
-        if ($realtime - start < length)
-          check_init_start($sformatf("init after clk_b stopped at %b", level));
+        if (rose) check_init_start($sformatf("init after clk_b stopped at %b", level));
+        else fail($sformatf("init after clk_b stopped at %b: core_clk did not rise in the init", level));
       end
       begin
         #(length - INIT_FOLLOW);
