@@ -55,11 +55,14 @@ proc hold_endpoints {margin} {
 # DRIVE STRENGTH FOR SLEW
 # Timing repair at global route can take buffers off a net that
 # repair_design split and leave its driver over the slew limit, which the
-# route stage does not mend. Each driver of a signal net with a pin within
-# ECO_SLEW_MARGIN_PCT of MAX_SLEW_PS at SS gets the next larger cell of its
-# function and flavour, until no such pin is left. The limit is tightened
-# by the margin in this session only. Ports, clock nets and drivers without
-# a larger cell are listed and left for sign-off to judge.
+# route stage does not mend. Each driver of a signal net with a pin over
+# MAX_SLEW_PS at SS gets the next larger cell of its function and flavour,
+# until every pin of its net is ECO_SLEW_MARGIN_PCT under the limit. The
+# limit is tightened by the margin in this session only. Drivers whose nets
+# are already within the limit are left, because a larger cell gains little
+# where the wire sets the slew, and the neighbours it pushes aside can lose
+# their pin access. Ports, clock nets and drivers without a larger cell are
+# listed and left for sign-off to judge.
 proc slew_pins {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -116,6 +119,7 @@ proc size_up_drivers {} {
   set left {}
   set sized 0
   set sized_nets {}
+  set over_limit {}
   for {set round 1} {$round <= 8} {incr round} {
     set drivers {}
     foreach {name slew} [slew_pins] {
@@ -134,6 +138,10 @@ proc size_up_drivers {} {
         continue
       }
       set inst [$driver getInst]
+      if {$round == 1 && $slew > $::env(MAX_SLEW_PS)} {
+        dict set over_limit [$inst getName] 1
+      }
+      if {![dict exists $over_limit [$inst getName]]} continue
       if {[dict exists $drivers [$inst getName]]} {
         set slew [expr {max($slew, [lindex [dict get $drivers [$inst getName]] 2])}]
       }

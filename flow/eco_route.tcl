@@ -139,11 +139,16 @@ puts "eco_cells: rules of [dict size $rules_aside] routed nets set aside for the
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that no round touched, or end with violations that its own passes keep.
 # The wires of the nets that it names are then destroyed and it runs again,
-# a bounded number of times.
+# a bounded number of times. A router that has stopped on an error keeps
+# violations in every later pass of the same session, which a new session
+# on the same nets clears, so after a stop the database is written with
+# those nets unrouted and the make recipe starts a new session on it.
 set_routing_layers -signal M2-$::env(SIGNAL_TOP_LAYER) -clock $::env(CLOCK_LAYERS)
 set tries $::env(ECO_ROUTE_TRIES)
+set first_try [expr {[info exists ::env(ECO_ROUTE_TRY)] ? $::env(ECO_ROUTE_TRY) : 1}]
+file delete -force $flow_dir/7_eco_cells_retry.odb $flow_dir/7_eco_cells_retry.try
 puts "eco_cells: [llength [unrouted_nets $block]] nets to route"
-for {set try 1} {1} {incr try} {
+for {set try $first_try} {1} {incr try} {
   set start [clock seconds]
   # Each try keeps its own reports, one a pass and one at its end.
   set drc_report $flow_dir/7_eco_cells_drc_$try.rpt
@@ -174,6 +179,35 @@ for {set try 1} {1} {incr try} {
   }
   if {$try >= $tries || ![llength $nets]} {
     error "detailed route is not clean after $try tries"
+  }
+  if {$failed} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || ![dict exists $before [$net getName]]} continue
+      if {[dict get $before [$net getName]] ne [wiring $net]} {
+        error "the router changed the wire of [$net getName] before it stopped"
+      }
+    }
+    foreach net $nets {
+      if {[dict exists $rules_aside [$net getName]]} {
+        error "[$net getName], a net whose rule is set aside, is named in the router's stop"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    dict for {name rule} $rules_aside {
+      [$block findNet $name] setNonDefaultRule $rule
+    }
+    dict for {name copy} $kept_wires {
+      odb::dbWire_destroy $copy
+    }
+    write_db $flow_dir/7_eco_cells_retry.odb
+    set handle [open $flow_dir/7_eco_cells_retry.try w]
+    puts $handle [expr {$try + 1}]
+    close $handle
+    puts "eco_cells: wires of [llength $nets] nets destroyed for try [expr {$try + 1}] in a new session: [lrange [lmap net $nets {$net getName}] 0 9]"
+    exit 3
   }
   foreach net $nets {
     set wire [$net getWire]

@@ -63,8 +63,11 @@ $(STAGES)/6_final.odb $(STAGES)/6_final.def $(STAGES)/6_final.v $(STAGES)/6_fina
 
 # The cell round sizes up drivers for slew in a first session (DRIVE), then
 # repairs one mode a session, each reading the database of the one before,
-# then routes the changed nets and extracts in a session of its own. With nothing changed the route session copies the final layout
-# and its SPEF through, and extraction is skipped.
+# then routes the changed nets and extracts in a session of its own. With
+# nothing changed the route session copies the final layout and its SPEF
+# through, and extraction is skipped. A route session that stops on a router
+# error (exit status 3) writes its database with the named nets unrouted,
+# and a new session takes it from there.
 $(STAGES)/7_eco_cells.odb $(STAGES)/7_eco_cells.spef &: flow/eco_cells.tcl flow/eco_route.tcl flow/eco_extract.tcl \
     flow/fill.tcl flow/common.tcl $(STAGES)/6_final.odb $(STAGES)/6_final.spef $(wildcard constraints/*.sdc) \
     $(STAGES)/7_eco_cells.settings
@@ -78,9 +81,20 @@ $(STAGES)/7_eco_cells.odb $(STAGES)/7_eco_cells.spef &: flow/eco_cells.tcl flow/
 	  grep -E "^eco_cells:" $(STAGES)/7_eco_cells_$$mode.log; \
 	  input=$$output; \
 	done; \
-	ECO_INPUT=$$input $(OPENROAD) -log $(STAGES)/7_eco_cells.log flow/eco_route.tcl > /dev/null \
-	  || { tail -20 $(STAGES)/7_eco_cells.log; exit 1; }
-	@grep -E "^eco_cells:" $(STAGES)/7_eco_cells.log
+	rm -f $(STAGES)/7_eco_cells_route_*.log; \
+	session=1; \
+	while :; do \
+	  log=$(STAGES)/7_eco_cells_route_$$session.log; \
+	  status=0; \
+	  ECO_INPUT=$$input $(OPENROAD) -log $$log flow/eco_route.tcl > /dev/null || status=$$?; \
+	  grep -E "^eco_cells:" $$log; \
+	  if [ $$status -eq 0 ]; then cp $$log $(STAGES)/7_eco_cells.log; break; fi; \
+	  if [ $$status -ne 3 ] || [ ! -f $(STAGES)/7_eco_cells_retry.try ]; then tail -20 $$log; exit 1; fi; \
+	  mv $(STAGES)/7_eco_cells_retry.odb $(STAGES)/7_eco_cells_retry_$$session.odb; \
+	  input=$(STAGES)/7_eco_cells_retry_$$session.odb; \
+	  export ECO_ROUTE_TRY=$$(cat $(STAGES)/7_eco_cells_retry.try); \
+	  session=$$((session + 1)); \
+	done
 	test -f $(STAGES)/7_eco_cells.spef || $(OPENROAD) -log $(STAGES)/7_eco_cells_rcx.log flow/eco_extract.tcl > /dev/null \
 	  || { tail -20 $(STAGES)/7_eco_cells_rcx.log; exit 1; }
 
