@@ -3,20 +3,20 @@ awg,bench_latency_cycles,18
 awg,bench_samples_per_cycle,4
 awg,bench_sustained_end_ns,13817.4
 awg,bench_sustained_start_ns,5026.2
-awg,cell_area_um2,7904.01
+awg,cell_area_um2,7954.25
 awg,core_area_um2,24056.2
 awg,die_area_um2,24744.7
-awg,excepted_endpoints,1882
-awg,exceptions,48
-awg,hold_slack_ns,0.001367
+awg,excepted_endpoints,1990
+awg,exceptions,50
+awg,hold_slack_ns,0.001185
 awg,latency_spread_cycles,0
 awg,max_delays_ns,12.9061
 awg,period_ns,0.888889
-awg,power_mw,86.4476
-awg,setup_slack_ns,0.011748
-awg,synth_cells,53120
-awg,timed_endpoints,36640
-awg,wire_length_um,294740
+awg,power_mw,85.9928
+awg,setup_slack_ns,0.005795
+awg,synth_cells,53859
+awg,timed_endpoints,36685
+awg,wire_length_um,296469
 awg-1.1,bench_latency_cycles,18
 awg-1.1,bench_samples_per_cycle,4
 awg-1.1,bench_sustained_end_ns,13817.4
