@@ -9,18 +9,18 @@ each has its own stream port and converter lanes. The block runs in F1 (core on 
 what the chip must provide around each copy. Ports, registers and port timing are defined in the
 Ratnapura-AWG interface specification.
 
-Figures below name the run that made them. build-13 is the release build of release 1.3, one
-``make signoff`` from a clean checkout (runs/release-1.3.rst), and build-16 repeats it with the
-same GDS body. Figures from build-5 are those of
-release 1.0, whose layout 1.1 and 1.2 kept (runs/release-1.0.rst), and stand where 1.3 was not
+Figures below name the run that made them. build-19 is the release build of release 1.4, one
+``make signoff`` from a clean checkout (runs/release-1.4.rst). Figures from build-5 are those of
+release 1.0, whose layout 1.1 and 1.2 kept (runs/release-1.0.rst), and stand where 1.4 was not
 measured. Their records are in runs/.
 Timing through the SRAMs rests on their typical-only views, and power and IR drop on the SRAM
 power of the limits, so those figures are estimates.
 
-Release 1.3 is a new layout from RTL. Against 1.2 it mends the reset faults of
-doc/design_review.rst (rows 45 to 57): ``dac_data`` is cleared by core_rst_n, and the resets that
-other logic takes as a term assert at a clock edge. Its pins, outline and port timing are those
-of the earlier releases, and its views are in views/.
+Release 1.4 is a new layout from RTL. Against 1.3 it mends doc/design_review.rst, row 59: the
+init now moves core_clk to clk_a while clk_b is stopped. Release 1.3 mended the reset faults of
+rows 45 to 57: ``dac_data`` is cleared by core_rst_n, and the resets that other logic takes as a
+term assert at a clock edge. The pins, outline and port timing are those of the earlier
+releases, and the views of 1.4 are in views/.
 
 Hand-off views
 ==============
@@ -88,8 +88,9 @@ file, for which corner and on which layout. Clocks must be propagated, as in sig
 
 The register nearest the mean is not the same at SS, TT and FF, so the hand-off has one file for
 each mode and corner (f1_ss.sdc to s_ff.sdc) and a chip timer reads the one of its corner. On
-the 1.3 layout (build-16) the files name the registers that sign-off's timing sessions chose, in
-every mode and corner (three pins in F1 and F2, one in S).
+the 1.3 layout (build-16) the files named the registers that sign-off's timing sessions chose, in
+every mode and corner (three pins in F1 and F2, one in S). That comparison was not repeated on
+the 1.4 layout.
 
 The installed timer passes no clock edge through a clock gate whose test enable is tied, while
 sign-off's timer does. In S the generator and the read-back therefore hold the scan flops' SE pins
@@ -104,8 +105,8 @@ read the same netlist, parasitics and numbers, so any larger difference is a cha
 The tolerance is kept this small because the next register to the mean can lie only a few
 femtoseconds from the chosen one. ``make handoff`` runs the check first, and
 ``make handoff-faults`` shows it failing on F1's file at SS with clk_a referred to another
-register of the core tree. On the 1.3 layout (build-16) every port of the nine files matched
-with no difference at the 0.1 fs that the check prints. In the fault run on build-5's layout the
+register of the core tree. On the 1.4 layout (eco-18, the layout of build-19) every port of the
+nine files matched with no difference at the 0.1 fs that the check prints. In the fault run on build-5's layout the
 changed pin moved 24 port slacks by about 0.03 ps, which failed the check.
 
 Pins
@@ -148,7 +149,7 @@ edges.
      - test_mode, scan_en, then scan_in[k] and scan_out[k] in pairs, k = 0 to 15
      - 34
 
-The die is 192.13 x 128.79 um (build-13).
+The die is 192.13 x 128.79 um (build-19).
 
 Clocks
 ======
@@ -192,8 +193,8 @@ Both PLLs should run whenever the block is used, although the block survives a d
 `Reset order`_).
 
 The core tree has at most 350 ps of insertion delay from either clock pin and at most 80 ps of
-skew. The own clock check on build-13 measured 268.6 ps (F1) and 266.8 ps (F2) of insertion at
-SS and 46.3 ps of skew. Both copies must run in the same mode, so that their outputs share one
+skew. The own clock check on build-19 measured 262.8 ps (F1) and 261.6 ps (F2) of insertion at
+SS and 45.2 ps of skew. Both copies must run in the same mode, so that their outputs share one
 period.
 
 Converter clock
@@ -226,9 +227,9 @@ add it again. ``dac_clk`` has no latency, and the delays are stated against the 
 
 Any error in the 200 ps comes out of the port slack. A converter clock that arrives early costs
 setup on ``dac_data`` and hold on ``dac_sync``, and one that arrives late costs hold on
-``dac_data`` and setup on ``dac_sync``. In build-13's sign-off the worst converter output setup
-slack at SS is +30.6 ps in F1 and +73.5 ps in F2, and the worst hold slack at FF is +5.6 ps in F1
-and +4.2 ps in F2, so the offset must be held to within about -30 ps and +4 ps. The output flops
+``dac_data`` and setup on ``dac_sync``. In build-19's sign-off the worst converter output setup
+slack at SS is +28.9 ps in F1 and +71.2 ps in F2, and the worst hold slack at FF is +2.4 ps in F1
+and +1.2 ps in F2, so the offset must be held to within about -28 ps and +1 ps. The output flops
 are LVT, which traded about 3 ps of that hold for 7 ps of setup (runs/margin-1.rst).
 
 Resets
@@ -307,7 +308,7 @@ The two copies are aligned by ``dac_sync`` alone.
   and both must register it on the same core edge. Where both channels share one converter
   clock, the skew between the two copies' clock pins comes out of the same port slack.
 * An armed copy starts at the first registered pulse S, and ``dac_valid`` rises at S + 20. Every
-  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-13), so the
+  sample leaves the port 18 cycles after its SRAM read, in F1 and in F2 (bench, build-19), so the
   copies stay aligned in either mode.
 * To hop both channels on one cycle, firmware sets ``CTRL.SYNC_APPLY`` in both copies, writes
   the staged settings, writes APPLY in both, and reads ``STATUS.APPLY_PENDING`` as 1 in both
@@ -350,17 +351,17 @@ the supply, with M5 straps across the SRAMs' M4 pins.
    :header-rows: 1
    :widths: 50 20 30
 
-   * - Figure (build-13 sign-off, F1 at SS)
+   * - Figure (build-19 sign-off, F1 at SS)
      - Value
      - Limit
    * - power on the workload run
-     - 86.4 mW
+     - 86.0 mW
      -
    * - of which the nine SRAMs, as the command counts them
      - 64.5 mW
      -
    * - of which leakage
-     - 1.9 mW
+     - 1.7 mW
      -
    * - static IR drop on VSS, from the M7 pins down
      - 1.94% (12.2 mV)
@@ -383,8 +384,8 @@ Scan
 ====
 
 The block has full scan on 16 chains, stitched by the flow after placement. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Lengths are from build-13's stitch (5,705 scan flops). The
-polarity is the one the scan shift simulation traced on build-13's final netlist, where every
+``scan_in[k]`` to ``scan_out[k]``. Lengths are from build-19's stitch (5,705 scan flops). The
+polarity is the one the scan shift simulation traced on build-19's final netlist, where every
 chain shifted correctly. An inverting chain returns the complement of what was shifted in. The
 stitch orders the flops by place, so lengths and polarities can change with every layout.
 
@@ -417,7 +418,7 @@ stitch orders the flops by place, so lengths and polarities can change with ever
      - 329
      - inverting
 
-The 34 flops of the clock mux and the reset synchronizers are not on a chain.
+The 42 flops of the clock mux and the reset synchronizers are not on a chain.
 
 Shift works as follows.
 
@@ -432,7 +433,7 @@ Shift works as follows.
 * A load takes 360 scan_clk cycles, 1.8 us at 200 MHz.
 
 The S constraints hold ``scan_en`` at 1, so the capture cycle has no mode of its own in the
-hand-off. Hold in S passes at every corner in build-13 (+1.3 ps at FF, from ``scan_in[11]`` to
+hand-off. Hold in S passes at every corner in build-19 (+1.5 ps at FF, from ``scan_in[15]`` to
 its chain's first flop), the data pins of the scan flops included, although those take no part
 in a shift.
 
@@ -447,7 +448,7 @@ scan_clk, so the constraints leave those exceptions out and the paths are timed 
 paths. The crossings inside the block are bounded by a max delay and never cut, and chip-level
 timing must keep them.
 
-Sign-off's exceptions check passed in build-13. Each of the 48 exceptions it counts has a written
+Sign-off's exceptions check passed in build-19. Each of the 50 exceptions it counts has a written
 reason and matches real paths, and none is a blanket.
 
 Mode settings
@@ -486,7 +487,7 @@ Mode settings
    * - ``scan_en`` at 1
      - S
      - Every scan flop shifts from its SI input.
-     - Scan shift simulation on the final netlist (own checks, build-13).
+     - Scan shift simulation on the final netlist (own checks, build-19).
 
 Reset ports
 -----------
@@ -520,7 +521,7 @@ Domain crossings
 ----------------
 
 Each row is one ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the
-same paths. The bound is met in build-13's sign-off, in F1 and F2 at every corner. The crossings
+same paths. The bound is met in build-19's sign-off, in F1 and F2 at every corner. The crossings
 check verifies the structure of each scheme. It does not verify Gray coding or that held data
 stays still, so those rest on the RTL and the testbench.
 
@@ -636,7 +637,7 @@ items that are not SDC exceptions.
    * - scan ports inserted at layout, compared with ``scan_en`` at 0
      - The flow swaps the functional flops for scan flops and stitches the chains after
        placement, so the RTL has no chains.
-     - Equivalence and RTL checks in build-13. Scan shift simulation.
+     - Equivalence and RTL checks in build-19. Scan shift simulation.
    * - ``htrans[0]`` is never read
      - ``htrans[1]`` alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY.
      - Structure check. The AHB-Lite coding of ``htrans``.
@@ -647,10 +648,11 @@ Single-clock paths
 No exception lies inside one clock, and there is no multicycle path. We checked this with
 OpenSTA on build-2's final database in each mode. For every exception the clocks of the
 registers at its start and at its end were found, and the two sets never share a clock. The
-constraints expand to 46 ``set_max_delay`` and ``set_false_path`` commands in F1, 46 in F2 and 24
-in S. The reset exceptions start at unclocked ports. In S the
-crossing exceptions are absent, and those of the clock mux join clk_a, clk_b and scan_clk, which
-are different clocks.
+constraints then expanded to 46 ``set_max_delay`` and ``set_false_path`` commands in F1, 46 in F2
+and 24 in S. The reset exceptions start at unclocked ports. In S the crossing exceptions are
+absent, and those of the clock mux join clk_a, clk_b and scan_clk, which are different clocks.
+The two commands added since, for the init's clear of the clk_b chain, run from a clk_a register
+to the clk_b enable chain and were not part of that check.
 
 The flow has a scan-mode file of its own, constraints/s_flow.sdc, which sign-off does not read.
 It sources the S constraints, frees ``scan_en`` and holds the SE pins of the scan flops at 1

@@ -92,3 +92,11 @@ release-1.3b,2026-12-23,763e043,signoff,11.7,0.0,1.3,0,0,7904,"signoff run --rel
 drc-draws-1.3b,2026-12-23,d09dffc,signoff,,,,,0,,"signoff --only drc on build-16's layout with 26 seeds (95 to 183 of 1.2's list, and 206 to 245 picked for unheld windows), own --out each at 4 jobs, 8 to 10 min each: every draw passes (drc_violations 0); 210 of 260 windows on build-16, 229 with build-13's 14 draws (runs/release-1.3-drc-windows-b16.txt)"
 split-row51,2026-12-23,16e9841,bench,,,,,,,"make split-bench, new case core_rst_n_response: 22 OKAY with the entry (11 with the acknowledge in the synchronizer) and 22 two-cycle ERROR, pass; a scratch copy whose core clears its response at the reset fails at 21 points (OKAY with 00000000)"
 ci-5,2026-12-23,089e132,ci,,,,,,,".ci/run in a fresh clone with HOME unset on an otherwise idle machine: 558 s, 9 of 9 steps passed, the split bench with core_rst_n_response"
+signoff-build17,2026-12-23,2d9b4d3,eco,,,,,,,"build-17, make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout of the clock mux mend: synthesis 53868 cells (739 more than 1.3), detailed route 0 violations, then the ECO round's route stopped on DRT-1231 (u_core_cfg.active_ftw_x3[32]_reg/SE) and its retries in the same session kept 193 violations twice; make failed, no sign-off"
+exp-1,2026-12-23,c9f640b,eco,,,,,0,,"by hand on build-17's final database after a DRIVE session held to nets over the slew limit: the same-session retry kept 79 to 38 violations; the 18 nets with net10644 unrouted routed clean in a new session (41, 6, 2, 0 by pass)"
+eco-18,2026-12-23,c9f640b,eco,5.8,0.0,1.2,0,0,7954,"make eco restarted on build-17's final database in a scratch checkout: DRIVE sized up _56145_ only; route session 1 stopped on DRT-1231 and handed net10644 unrouted to session 2, which routed 18 nets clean (41, 6, 2, 0); 2 flavour swaps; a sign-off preview failed only rebuilt (new Liberty arcs) and record (exceptions 50 against 48)"
+record-1.4,2026-12-24,763ad05,signoff,5.8,0.0,1.2,0,0,7954,"signoff run --record -j 6 on eco-18's layout with the 1.4 views: SIGNOFF PASS, 29 passed; 1.4 rows written to runs/signoff.csv"
+release-1.4-eco18,2026-12-24,763ad05,signoff,5.8,0.0,1.2,0,0,7954,"signoff run --release -j 6 on eco-18's layout in a clean checkout without the lock folder: SIGNOFF PASS, 30 passed (lock not applicable there), faults 9 of 9, record 20 of 20, rebuilt 4 of 4, mutants 29 of 30 and 20 of 20; 22 min"
+handoff-1.4,2026-12-24,763ad05,handoff,,,,,,,"make handoff-check -j 2 THREADS=1 on eco-18's layout: the nine SDCs (F1, F2, S at SS, TT, FF) match the source constraints at every port, largest difference 0.0000 ps; reference pins not compared with sign-off's sessions; 17 min"
+ci-6,2026-12-24,763ad05,ci,,,,,,,".ci/run in a fresh clone with HOME unset, beside build-19's eight-thread ECO round: 526 s, 9 of 9 steps passed, the clock mux bench with the new init cases"
+signoff-build19,2026-12-24,3680c5c,signoff,5.8,0.0,1.2,0,0,7954,"build-19, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset; checkout moved to 763ad05 (recorded rows only) before sign-off: SIGNOFF PASS awg, 31 passed, own checks 9 of 9, views read back; ECO route session 1 stopped on DRT-1231, session 2 clean; GDS body SHA-256 fbbeea99..., as eco-18; GDS at 72 min, verdict at 91, 95 min in all"

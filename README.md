@@ -9,7 +9,7 @@ cycle to the converter port: 4.5 GS/s at 1.125 GHz (F1) and 3.93216 GS/s at 983.
 Registers are on AHB-Lite. The block is flat, in ASAP7, with full scan (16 chains) and a third mode
 for scan shift (S).
 
-![Routed layout of release 1.3 (build-13)](runs/release-1.3.png)
+![Routed layout of release 1.4 (build-19)](runs/release-1.4.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is
@@ -21,6 +21,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 | Release | What it is | Built by | Signed off by |
 |---|---|---|---|
+| 1.4 (`v1.4`) | 1.3 with the init moving core_clk to clk_a while clk_b is stopped (doc/design_review.rst, row 59). A new layout from RTL | `make signoff` from the tree, to build/flow/7_eco | signoff/awg.toml |
 | 1.3 (`v1.3`) | 1.2 with the reset faults mended (doc/design_review.rst, rows 45 to 58): `dac_data` cleared by core_rst_n, and every reset that other logic takes as a term asserted at a clock edge. A new layout from RTL | `make signoff` from the tree, to build/flow/7_eco | signoff/awg.toml |
 | 1.0 (`v1.0`), 1.1 (`v1.1`), 1.2 (`v1.2`) | the block as first specified; 1.1 with COUNTERS cleared by each read, as a functional ECO on 1.0's layout; 1.2 with the core_clk trunk at a legal width, as a metal-only change on 1.1's | `make signoff` at v1.2 (f395b79), which builds 1.0 from RTL and 1.1 and 1.2 from it | signoff/awg.toml, awg-1.1.toml and awg-1.2.toml at v1.2 |
 
@@ -28,48 +29,51 @@ The tree holds what 1.1 and 1.2 carried as patches: the COUNTERS change and 1.2'
 rtl/, tb/ and the model, and flow/cts.tcl draws the trunk at 32 nm. The ECO scripts of 1.1 and 1.2
 and their make fragments are kept in eco/ and eco/trunk/, outside the build and CI, and run at
 v1.2. The 1.0 and 1.1 GDS break a kit rule (a 64 nm core_clk trunk on M6 and M7, `M6.W.3`,
-`M7.W.3`), which 1.2 and 1.3 clear.
+`M7.W.3`), which 1.2, 1.3 and 1.4 clear.
 
 ## Status
 
-Release 1.3 is **signed off** (runs/release-1.3.rst). One `make signoff` from a clean checkout of
-58af752 with an empty build folder and HOME unset (build-13, eight threads, 221 min, 208 to sign-off's verdict) built
-the layout from RTL and gave **SIGNOFF PASS** (31 checks, faults 8 of 8, record 20 of 20), with the own checks 9 of 9
-(scan shift through the 16 chains, four-state reset of the RTL and the netlist, SLVT, clock tree,
-outline, utilization, mux bench, wire widths) and the views read back. `signoff run --release` on
-the same layout then passed as well (31 checks, faults 9 of 9 with the release-only scan fault). build-13 repeats
-build-12, the clean build of 7c0fbcf, with the same stage counts and GDS body (SHA-256
-724ebf8c...). build-16, the same command on a clean checkout of d09dffc on a faster machine
-(110 min, 105 to the verdict), gave SIGNOFF PASS with the same figures and GDS body, and
-`signoff run --release` on its layout at 763e043 passed again (31 checks, faults 9 of 9).
-Commits after 58af752 change only records, documents and the split bench, which runs on the
-RTL. The reset mend is closed: every test that failed on the RTL before it passes, the bench's on
-the RTL and on both netlists and the split bench's on the RTL.
+Release 1.4 is **signed off** (runs/release-1.4.rst). One `make signoff` from a clean checkout of
+3680c5c with an empty build folder and HOME unset (build-19, eight threads, 95 min, 91 to sign-off's verdict) built the layout
+from RTL and gave **SIGNOFF PASS** (31 checks, faults 8 of 8, record 20 of 20), with the own checks
+9 of 9 (scan shift through the 16 chains, four-state reset of the RTL and the netlist, SLVT, clock
+tree, outline, utilization, mux bench, wire widths) and the views read back. Its checkout was
+moved to 763ad05 before the sign-off step, a commit that adds only the 1.4 rows of
+runs/signoff.csv, written by `signoff run --record` on eco-18, an ECO restart on build-17's
+database whose GDS body (SHA-256 fbbeea99...) build-19 repeats. `signoff run --release` on
+eco-18's layout at 763ad05 then passed as well (30 checks, faults 9 of 9 with the release-only
+scan fault, record 20 of 20; that checkout had no lock to compare). The first build of the mend (build-17) stopped in the ECO round's route, which
+the flow now hands to a new session after a router error (runs/release-1.4.rst). The mend is
+closed: the clock mux bench's and the testbench's new cases failed on the RTL before it and pass
+on it, the bench's on the RTL and on both netlists.
+
+Release 1.3 (runs/release-1.3.rst) was signed off on build-13 and build-16, clean builds of
+58af752 and d09dffc with the same GDS body.
 
 All timing rests on the typical-only SRAM views, and power and IR drop on the SRAM power in the
 limits, so they are estimates.
 
-| Target (specification) | Limit | 1.3: build-13 and build-16, 58af752 and d09dffc | 1.2: build-8 and build-10, cfc30f0 and f395b79 |
-|---|---|---|---|
+| Target (specification) | Limit | 1.4: build-19, 3680c5c | 1.3: build-13 and build-16, 58af752 and d09dffc |
+| --- | --- | --- | --- |
 | Latency, SRAM read to converter port | at most 24 cycles, equal in F1 and F2 | 18 in F1 and in F2 | 18 in F1 and in F2 |
 | Sustained rate | 4 samples a cycle | 4.0 | 4.0 |
 | core_clk phases at a mux switch | at least 444 ps | 444.4 ps (own checks) | 444.4 ps (own checks) |
 | Mutants, line and branch coverage | 85% / 70% caught; 90% | 29 of 30 / 20 of 20; 99.5% and 99.1% (twelve runs) | 29 of 30 / 20 of 20; 99.5% and 99.1% |
-| Cells after synthesis | about 50,000 | 53,129 with `EQ_TAPS` = 3 | 52,746 |
-| Starting utilization, outline | 54%, 3:2 | 54.6%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um | unchanged from 1.0 (54.3%) |
-| Setup at SS, F1 / F2 / S, worst path | no negative slack | +11.7 / +73.5 / +574.7 ps | +7.6 / +75.4 / +578.2 ps |
-| Hold at FF, F1 / F2 / S | no negative slack | +5.6 / +4.2 / +1.3 ps | +3.8 / +3.8 / +9.4 ps |
-| Hold at SS, S | no negative slack | +14.8 ps | +14.4 ps |
-| Converter port, F1: output setup at SS / hold at FF | no negative slack | +30.6 / +5.6 ps | +32.3 / +6.3 ps |
-| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 268.6 / 266.8 ps (own clock check) | 267.8 / 265.8 ps |
-| core_clk skew, every sink, F1 and F2 | at most 80 ps | 46.3 ps (own clock check) | 46.6 ps |
-| SLVT share | at most 28% of cells | 8.17% (own checks) | 7.11% |
-| Slew and capacitance, every mode and corner | Liberty limits | worst 291.4 ps of 320, 17.8 fF of 23.0 | worst 306.6 ps of 320, 17.1 fF of 23.0 |
-| Router violations | none | 0 | 0 (the trunk's route) |
-| Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass, 36,772 shapes (`make own-widths`) | pass, 35,846 shapes |
-| DRC, LVS, antennas | clean | DRC passes on the default draw and 40 seeded draws, 229 of 260 windows; LVS passes; no antenna rules | DRC passes on the default draw and 22 seeded draws, 208 of 260 windows; LVS passes; no antenna rules |
+| Cells after synthesis | about 50,000 | 53,868 with `EQ_TAPS` = 3 | 53,129 |
+| Starting utilization, outline | 54%, 3:2 | 54.9%, core 189.97 x 126.63 um (ratio 1.5002), die 192.13 x 128.79 um | 54.6%, the same core and die |
+| Setup at SS, F1 / F2 / S, worst path | no negative slack | +5.8 / +71.2 / +592.1 ps | +11.7 / +73.5 / +574.7 ps |
+| Hold at FF, F1 / F2 / S | no negative slack | +2.4 / +1.2 / +1.5 ps | +5.6 / +4.2 / +1.3 ps |
+| Hold at SS, S | no negative slack | +8.8 ps | +14.8 ps |
+| Converter port, F1: output setup at SS / hold at FF | no negative slack | +28.9 / +2.4 ps | +30.6 / +5.6 ps |
+| core_clk insertion delay, F1 / F2 at SS | at most 350 ps | 262.8 / 261.6 ps (own clock check) | 268.6 / 266.8 ps |
+| core_clk skew, every sink, F1 and F2 | at most 80 ps | 45.2 ps (own clock check) | 46.3 ps |
+| SLVT share | at most 28% of cells | 3.88% (own checks) | 8.17% |
+| Slew and capacitance, every mode and corner | Liberty limits | worst 308.9 ps of 320, 19.4 fF of 23.0 | worst 291.4 ps of 320, 17.8 fF of 23.0 |
+| Router violations | none | 0 | 0 |
+| Wire widths on M4 to M7, whole die | in the width table, no even multiple of the minimum | pass, 36,376 shapes (`make own-widths`) | pass, 36,772 shapes |
+| DRC, LVS, antennas | clean | DRC passes on the default draw (52 of 260 windows); LVS passes; no antenna rules | DRC passes on the default draw and 40 seeded draws, 229 of 260 windows; LVS passes; no antenna rules |
 | IR drop at SS, 4 mW an SRAM | at most 3% a rail | 1.94% (VSS), 12.2 mV | 1.94% (VSS), 12.2 mV |
-| Power, workload in F1 at SS | | 86.4 mW | 86.2 mW |
+| Power, workload in F1 at SS |  | 86.0 mW | 86.4 mW |
 
 Closed:
 
@@ -81,37 +85,42 @@ Closed:
   across a TABLE read and needs the entry, not 0, from every read whose acknowledge has reached
   the register file (doc/design_review.rst, row 51).
 - The clock mux bench: 1,000 switches each way, every phase of core_clk at least 444 ps, and the
-  2 ns separation of the two resets (doc/integration.rst, Reset order).
+  2 ns separation of the two resets (doc/integration.rst, Reset order). An init soon after clk_b
+  stops, and a power-up without clk_b with its enable flops set, raise core_clk on clk_a by the
+  init's eleventh clk_a edge, and the testbench's f2_stream run sees the converter port idle at
+  the end of such an init (doc/design_review.rst, row 59).
 - Constraints for F1, F2 and S with every exception's reason (doc/integration.rst, Timing
   exceptions), and the crossings check, whose reset rule (a synchronizer's first stage feeds one
   flop alone) holds for the new synchronizer.
 - The flow from synthesis to GDS with scan chains, one clock tree through the mux for F1 and F2,
   LVT flops on the paths that need them (runs/margin-1.rst), hold repair in S on every register
   (runs/scan-hold-1.rst) and an ECO round on the routed database that sizes up drivers for slew
-  and swaps thresholds. The accumulator's loop and lane phase adders
+  and swaps thresholds. Its route hands the layout to a new session when the router stops on an
+  error (runs/release-1.4.rst). The accumulator's loop and lane phase adders
   are mapped alone, as written, so that ABC keeps their prefix trees. Each of the flow's stops and
   each own check has been seen to fail on a planted fault, and sign-off's faults check plants
   nine faults special to the block.
 - The trunk rule at the kit's width, checked over the whole die by the project's width check
   (scripts/check_wire_widths.py, `make own-widths`), which sign-off's routing check does not do.
-- Hand-off views: the LEF and the Liberty models at SS, TT and FF in views/ (1.3; views/1.1/ and
-  views/1.2/ hold those releases'), which sign-off holds equal to the ones `make views` builds,
+- Hand-off views: the LEF and the Liberty models at SS, TT and FF in views/ (1.4; views/1.1/,
+  views/1.2/ and views/1.3/ hold those releases'), which sign-off holds equal to the ones `make views` builds,
   read back by `make views-check`.
-- Hand-off SDCs: on the 1.3 layout (build-16) `make handoff-check` matched every port's setup and
-  hold slack of the nine files (F1, F2 and S at SS, TT and FF) to the source constraints, with
-  no difference at 0.1 fs, and the files name the reference pins that sign-off's sessions chose.
+- Hand-off SDCs: on the 1.4 layout `make handoff-check` matched every port's setup and hold
+  slack of the nine files (F1, F2 and S at SS, TT and FF) to the source constraints, with no
+  difference at 0.1 fs. On 1.3 the files were also seen to name the reference pins that
+  sign-off's sessions chose; that comparison was not repeated on 1.4.
 
 Open:
 
-- DRC has not been run over the whole die. On 1.3 the default draw and 40 seeded draws (build-13
-  and build-16, one GDS body) held 229 of the 260 windows and all passed. The other 31 lie over
-  the playback SRAMs but one, in the die's lower right-hand corner (runs/release-1.3.rst, More drc
-  draws).
+- DRC has not been run over the whole die. On 1.4 only sign-off's default draw has run (52 of
+  the 260 windows, pass). The 40 seeded draws of 1.3 (229 windows, all passing) were of 1.3's GDS
+  and do not carry over (runs/release-1.3.rst, More drc draws).
 - Windows that remain after the reset change (doc/design_review.rst, row 57): an assertion inside
   the registered stage's capture window, and `dac_valid` and `dac_data` taking the assertion edge
   apart for one cycle.
-- The four `scan_out` port nets reach up to 446.6 ps of slew at SS with the SDC's port load. No
-  Liberty or SDC limit applies at a port, and sign-off does not judge them.
+- The `scan_out` port nets reached up to 446.6 ps of slew at SS with the SDC's port load on 1.3,
+  and were not measured on 1.4. No Liberty or SDC limit applies at a port, and sign-off does not
+  judge them.
 - The Liberty models carry no derate and one delay an arc, so chip hold at the block's ports must
   be timed flat.
 - The hand-off SDCs are Tcl for OpenSTA (`get_property`); no other timer has read them.
@@ -129,14 +138,14 @@ Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scr
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 10 min 26 s on an otherwise idle machine (9 steps, in a fresh clone of 271bb5e with HOME unset), 18 min 40 s at 58af752 beside an 8-thread flow |
+| `bash .ci/run` | the test command: installs what CI uses and runs `make ci`; 8 min 46 s (9 steps, in a fresh clone of 763ad05 with HOME unset, beside an 8-thread ECO round), 9 min 18 s at 089e132 on an otherwise idle machine |
 | `make ci` | model and tables, the mux bench, the split-edge reset bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` and the floorplan check |
 | `make bench`, `make mux-bench`, `make split-bench`, `make unit` | the testbench, the clock mux bench, the resets asserted just before an edge that two registers see apart, the unit benches |
 | `make place` | synthesis to detailed placement, a saved database per stage in build/flow |
 | `make early`, `make check-floorplan` | constraints and taps on the placed database, and the floorplan and scan targets |
 | `make flow-faults` | the flow's stops on an illegal macro place, an unconnected supply, a constraint that matches nothing and an unconstrained endpoint, each planted once |
 | `make cts grt route final eco` | the clock tree, global and detailed route, fill and GDS, and the ECO on the routed database (drivers sized up for slew, cells added only for the modes in `ECO_CELL_MODES`, then threshold swaps) |
-| `make signoff` | every stage from a clean checkout to GDS, then the hand-off views, `signoff run signoff/awg.toml`, the own checks and the views' read-back; 208 min at eight threads to sign-off's verdict in build-13, beside other runs, then the own checks (build-11 took 91 min on a faster machine) |
+| `make signoff` | every stage from a clean checkout to GDS, then the hand-off views, `signoff run signoff/awg.toml`, the own checks and the views' read-back; 91 min at eight threads to sign-off's verdict in build-19, 95 min with the own checks (build-13 took 208 min to its verdict on a slower machine) |
 | `make own-checks`, `make own-checks-faults` | the project's own sign-off scripts on the final layout (scan shift, four-state reset, SLVT, clock tree, outline, utilization, mux, wire widths), and each of them on one bad input, which it must fail |
 
 Hand-off, from the signed-off layout:
