@@ -573,8 +573,8 @@ is made.
      - In F2 with the engine playing, clk_b stops and the init follows within 16 clk_a cycles. The
        init holds the clk_b detector cleared, and request_a needs the clk_b chain at 0, which a
        stopped clk_b cannot clear. core_clk has no edge in the init, and ``dac_valid`` and
-       ``dac_data`` keep the last group until the 18th clk_a edge after it. A power-up before
-       PLL B runs, with a clk_b enable flop up at 1, does the same.
+       ``dac_data`` keep the last group until clk_b is reported stopped after the init. A
+       power-up before PLL B runs, with a clk_b enable flop up at 1, does the same.
      - moderate
      - The init clears the clk_b chain asynchronously at its eighth clk_a edge, when a running
        clk_b has already emptied it, so core_clk rises on clk_a by the init's eleventh clk_a

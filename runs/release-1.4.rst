@@ -6,7 +6,8 @@ the clock mux cleared, and the clk_a enable chain starts only once both clk_b st
 stopped clk_b cannot clear its own chain, so nothing did during the init: in an init that
 follows a stop of PLL B by fewer than 16 clk_a cycles, and at a power-up before PLL B runs with
 one of the two flops up at 1. core_clk then had no edge in the init, and ``dac_valid`` and
-``dac_data`` kept the last group until the 18th clk_a edge after it.
+``dac_data`` kept the last group through it, until the detector reported clk_b stopped after
+the init.
 
 The change adds eight flops and one OR gate to the mux, which sits in its own fence under the
 clock pins and is outside the scan chains and the tree. It could have been a cell-adding ECO,
