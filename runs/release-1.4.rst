@@ -179,8 +179,10 @@ Release run and hand-off
 held eco-18's layout gave SIGNOFF PASS: 30 checks, faults 9 of 9 (the release-only scan fault
 among them), record 20 of 20, rebuilt 4 of 4, mutants 29 of 30 and 20 of 20, in 22 min. That
 checkout had no lock folder beside it, so ``lock`` was not applicable there. build-19 compares
-the lock. build-19's GDS body SHA-256 (scripts/gds_body_hash.py) is fbbeea99..., the same as
-eco-18's, so this run and the hand-off check below judged build-19's layout.
+the lock. The same command on build-19's own layout, in its checkout at 763ad05 with the lock
+beside it, gave SIGNOFF PASS with 31 checks (faults 9 of 9, record 20 of 20) in 17 min.
+build-19's GDS body SHA-256 (scripts/gds_body_hash.py) is fbbeea99..., the same as
+eco-18's, so the first run and the hand-off check below judged build-19's layout too.
 
 ``make handoff-check -j 2`` on eco-18's layout matched every port of the nine hand-off SDCs (F1,
 F2 and S at SS, TT and FF) to the source constraints, largest difference 0.0000 ps, in 17 min.

@@ -100,3 +100,4 @@ release-1.4-eco18,2026-12-24,763ad05,signoff,5.8,0.0,1.2,0,0,7954,"signoff run -
 handoff-1.4,2026-12-24,763ad05,handoff,,,,,,,"make handoff-check -j 2 THREADS=1 on eco-18's layout: the nine SDCs (F1, F2, S at SS, TT, FF) match the source constraints at every port, largest difference 0.0000 ps; reference pins not compared with sign-off's sessions; 17 min"
 ci-6,2026-12-24,763ad05,ci,,,,,,,".ci/run in a fresh clone with HOME unset, beside build-19's eight-thread ECO round: 526 s, 9 of 9 steps passed, the clock mux bench with the new init cases"
 signoff-build19,2026-12-24,3680c5c,signoff,5.8,0.0,1.2,0,0,7954,"build-19, one make signoff THREADS=8 SIGNOFF_JOBS=7 in a clean checkout with an empty build folder, HOME unset; checkout moved to 763ad05 (recorded rows only) before sign-off: SIGNOFF PASS awg, 31 passed, own checks 9 of 9, views read back; ECO route session 1 stopped on DRT-1231, session 2 clean; GDS body SHA-256 fbbeea99..., as eco-18; GDS at 72 min, verdict at 91, 95 min in all"
+release-1.4,2026-12-24,763ad05,signoff,5.8,0.0,1.2,0,0,7954,"signoff run --release -j 7 --out build/signoff/release19 on build-19's layout in its checkout: SIGNOFF PASS, 31 passed (lock compared), faults 9 of 9 with the release-only scan fault, record 20 of 20, mutants 29 of 30 and 20 of 20; 17 min"

@@ -41,8 +41,9 @@ tree, outline, utilization, mux bench, wire widths) and the views read back. Its
 moved to 763ad05 before the sign-off step, a commit that adds only the 1.4 rows of
 runs/signoff.csv, written by `signoff run --record` on eco-18, an ECO restart on build-17's
 database whose GDS body (SHA-256 fbbeea99...) build-19 repeats. `signoff run --release` on
-eco-18's layout at 763ad05 then passed as well (30 checks, faults 9 of 9 with the release-only
-scan fault, record 20 of 20; that checkout had no lock to compare). The first build of the mend (build-17) stopped in the ECO round's route, which
+build-19's layout at 763ad05 then passed as well (31 checks, faults 9 of 9 with the release-only
+scan fault, record 20 of 20, 17 min). Tag **v1.4** is on the commit that records it; later
+commits, if any, change records only. The first build of the mend (build-17) stopped in the ECO round's route, which
 the flow now hands to a new session after a router error (runs/release-1.4.rst). The mend is
 closed: the clock mux bench's and the testbench's new cases failed on the RTL before it and pass
 on it, the bench's on the RTL and on both netlists.
